@@ -182,32 +182,145 @@ picture: $(BUILD)/6_placed.odb
 # Clock tree
 # =============================================================================
 
-CTS_KEY := $(call content_key,cts,$(DETAIL_KEY) flow/cts.tcl $(CONSTRAINTS),)
+CTS_KEY     := $(call content_key,cts,$(DETAIL_KEY) flow/cts.tcl $(CONSTRAINTS),)
+REPAIR1_KEY := $(call content_key,repair1,$(CTS_KEY) flow/repair.tcl,acquire slow setup)
+REPAIR2_KEY := $(call content_key,repair2,$(REPAIR1_KEY) flow/repair.tcl,acquire fast hold)
+REPAIR3_KEY := $(call content_key,repair3,$(REPAIR2_KEY) flow/repair.tcl,shift fast hold)
+REPAIR4_KEY := $(call content_key,repair4,$(REPAIR3_KEY) flow/repair.tcl,shift slow hold)
+REPAIR5_KEY := $(call content_key,repair5,$(REPAIR4_KEY) flow/repair.tcl,acquire slow setup hold)
 
 # Insertion-delay targets in ps: every leaf, clk_core leaves in the rate modes, skew per clock
 LATENCY_PS      ?= 350
 CORE_LATENCY_PS ?= 420
 SKEW_PS         ?= 80
 CLOCK_ODB       ?= $(BUILD)/7_cts.odb
+CLOCK_SPEF      ?=
 
 .PHONY: cts clock-report check-clock-report-bad
 
 cts: $(BUILD)/7_cts.odb
 
-$(BUILD)/7_cts.odb: $(CTS_KEY) | $(BUILD)/6_placed.odb
-	$(OPENROAD) -log $(BUILD)/logs/7_cts.log flow/cts.tcl
+$(BUILD)/7_1_tree.odb: $(CTS_KEY) | $(BUILD)/6_placed.odb
+	$(OPENROAD) -log $(BUILD)/logs/7_1_tree.log flow/cts.tcl
+
+# Repair after the tree, one mode and one corner a round (flow/repair.tcl says why)
+repair_round = REPAIR_IN=$(1) REPAIR_OUT=$(2) MODE=$(3) CORNER=$(4) REPAIR="$(5)" \
+  $(OPENROAD) -log $(BUILD)/logs/$(basename $(2)).log flow/repair.tcl
+
+$(BUILD)/7_2_setup.odb: $(REPAIR1_KEY) | $(BUILD)/7_1_tree.odb
+	$(call repair_round,7_1_tree.odb,7_2_setup.odb,acquire,slow,setup)
+
+$(BUILD)/7_3_hold.odb: $(REPAIR2_KEY) | $(BUILD)/7_2_setup.odb
+	$(call repair_round,7_2_setup.odb,7_3_hold.odb,acquire,fast,hold)
+
+$(BUILD)/7_4_shift_fast.odb: $(REPAIR3_KEY) | $(BUILD)/7_3_hold.odb
+	$(call repair_round,7_3_hold.odb,7_4_shift_fast.odb,shift,fast,hold)
+
+$(BUILD)/7_5_shift_slow.odb: $(REPAIR4_KEY) | $(BUILD)/7_4_shift_fast.odb
+	$(call repair_round,7_4_shift_fast.odb,7_5_shift_slow.odb,shift,slow,hold)
+
+$(BUILD)/7_cts.odb: $(REPAIR5_KEY) | $(BUILD)/7_5_shift_slow.odb
+	$(call repair_round,7_5_shift_slow.odb,7_cts.odb,acquire,slow,setup hold)
+	grep -h '^SUMMARY repair' $(BUILD)/logs/7_*.log | tee $(BUILD)/reports/repair.rpt
 
 # Insertion delay and skew of each clock in every mode, at both corners
 clock-report: $(CLOCK_ODB)
 	status=0; \
 	for mode in $(MODES); do \
-	  CLOCK_ODB=$(CLOCK_ODB) MODE=$$mode LATENCY_PS=$(LATENCY_PS) CORE_LATENCY_PS=$(CORE_LATENCY_PS) SKEW_PS=$(SKEW_PS) \
-	    $(OPENROAD) -log $(BUILD)/logs/clock_report_$$mode.log scripts/clock_report.tcl || status=1; \
+	  for corner in slow fast; do \
+	    CLOCK_ODB=$(CLOCK_ODB) CLOCK_SPEF=$(CLOCK_SPEF) MODE=$$mode CORNER=$$corner \
+	      LATENCY_PS=$(LATENCY_PS) CORE_LATENCY_PS=$(CORE_LATENCY_PS) SKEW_PS=$(SKEW_PS) \
+	      $(OPENROAD) -log $(BUILD)/logs/clock_report_$${mode}_$$corner.log scripts/clock_report.tcl || status=1; \
+	  done; \
 	done; \
-	grep -h '^CLOCK' $(BUILD)/logs/clock_report_*.log | tee $(BUILD)/reports/clock_report.rpt; \
+	grep -h '^CLOCK' $(foreach mode,$(MODES),$(BUILD)/logs/clock_report_$(mode)_slow.log $(BUILD)/logs/clock_report_$(mode)_fast.log) \
+	  | tee $(BUILD)/reports/clock_report.rpt; \
 	exit $$status
 
 # A target lowered below the tree's insertion delay must be refused
 check-clock-report-bad: $(CLOCK_ODB)
 	! CLOCK_ODB=$(CLOCK_ODB) MODE=acquire LATENCY_PS=100 CORE_LATENCY_PS=100 SKEW_PS=$(SKEW_PS) \
 	  $(OPENROAD) -log $(BUILD)/logs/clock_report_bad.log scripts/clock_report.tcl
+
+# =============================================================================
+# Routing and finishing
+# =============================================================================
+
+ROUTE_SETTINGS := flow/settings.tcl flow/route_settings.tcl
+GRT_KEY    := $(call content_key,global_route,$(REPAIR5_KEY) $(ROUTE_SETTINGS) flow/global_route.tcl,)
+DRT_KEY    := $(call content_key,detail_route,$(GRT_KEY) flow/detail_route.tcl,)
+ECO_KEY    := $(call content_key,eco,$(DRT_KEY) flow/eco.tcl,)
+FINISH_KEY := $(call content_key,finish,$(ECO_KEY) flow/finish.tcl,)
+GDS_KEY    := $(call content_key,gds,$(FINISH_KEY) flow/stream_gds.py,)
+
+.PHONY: global-route route eco finish gds
+
+global-route: $(BUILD)/8_global_route.odb
+
+$(BUILD)/8_global_route.odb: $(GRT_KEY) | $(BUILD)/7_cts.odb
+	$(OPENROAD) -log $(BUILD)/logs/8_global_route.log flow/global_route.tcl
+	grep -h -E '^SUMMARY|overflow' $(BUILD)/logs/8_global_route.log | tail -4
+
+route: $(BUILD)/9_route.odb
+
+$(BUILD)/9_route.odb: $(DRT_KEY) | $(BUILD)/8_global_route.odb
+	$(OPENROAD) -log $(BUILD)/logs/9_route.log flow/detail_route.tcl
+
+# Last violations repaired on the routed database, with extracted parasitics
+eco: $(BUILD)/10_eco.odb
+
+$(BUILD)/10_eco.odb: $(ECO_KEY) | $(BUILD)/9_route.odb
+	$(OPENROAD) -log $(BUILD)/logs/10_eco.log flow/eco.tcl
+
+finish: $(BUILD)/final.odb
+
+$(BUILD)/final.odb: $(FINISH_KEY) | $(BUILD)/10_eco.odb
+	FINISH_IN=10_eco.odb $(OPENROAD) -log $(BUILD)/logs/11_finish.log flow/finish.tcl
+
+gds: $(BUILD)/final.gds
+
+$(BUILD)/final.gds: $(GDS_KEY) | $(BUILD)/final.odb
+	$(PYTHON_EXE) flow/stream_gds.py $(BUILD)/final.def $(BUILD)/final.gds $(TOP) $(PLATFORM_DIR) $(MACROS) \
+	  > $(BUILD)/logs/12_gds.log 2>&1 || (cat $(BUILD)/logs/12_gds.log; exit 1)
+	tail -1 $(BUILD)/logs/12_gds.log
+
+# =============================================================================
+# Sign-off
+# =============================================================================
+
+PYTHON_EXE ?= python3
+SIGNOFF_OUT ?= build/signoff/$(TOP)
+
+.PHONY: signoff own-checks check-final-floorplan check-final-clocks check-final-slvt check-final-reset-x \
+        check-final-scan-shift check-coverage
+
+# The whole level from a clean checkout: the layout to GDS, the sign-off
+# command in every mode, then the project's own checks. Every check runs;
+# the target fails at the end if any failed.
+signoff: $(BUILD)/final.gds $(BUILD)/synth.v
+	status=0; \
+	signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT) -j $(THREADS) || status=1; \
+	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	exit $$status
+
+own-checks: check-final-floorplan check-final-clocks check-final-slvt check-final-reset-x check-final-scan-shift
+
+check-final-floorplan: $(BUILD)/final.odb
+	python3 scripts/check_floorplan.py --odb $(BUILD)/final.odb --floorplan-odb $(BUILD)/2_floorplan.odb \
+	  --settings flow/settings.tcl --chains $(BUILD)/scan_chains.json
+
+check-final-clocks: $(BUILD)/final.odb
+	$(MAKE) --no-print-directory clock-report CLOCK_ODB=$(BUILD)/final.odb CLOCK_SPEF=$(BUILD)/final.spef
+
+check-final-slvt: $(BUILD)/final.odb
+	python3 scripts/slvt_share.py $(BUILD)/final.v
+
+check-final-reset-x: $(BUILD)/final.odb
+	scripts/reset_x.sh $(BUILD)/final.v build/checks/reset_x_final
+
+check-final-scan-shift: $(BUILD)/final.odb
+	scripts/scan_shift.sh $(BUILD)/final.v build/checks/scan_shift_final
+
+# Line and branch coverage of the benches on the RTL (part of CI from RTL freeze)
+check-coverage:
+	signoff run signoff/$(TOP).toml --only coverage --out build/signoff/coverage -j $(THREADS)

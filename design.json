@@ -108,7 +108,8 @@
     "sdc": [
       "flow/constraints/acquire.sdc",
       "flow/constraints/common.sdc",
-      "flow/constraints/functional.sdc"
+      "flow/constraints/functional.sdc",
+      "flow/constraints/crossings.sdc"
     ]
   },
   "goal": {

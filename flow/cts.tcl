@@ -1,10 +1,10 @@
 # -----------------------------------------------------------------------------
-# cts.tcl : clock trees, post-tree constraints, timing repair and legal placement
+# cts.tcl : clock trees and legal placement; repair.tcl repairs timing after it
 # -----------------------------------------------------------------------------
 
 source flow/settings.tcl
 
-# Setup repair reads the slow corner and hold repair the fast one
+# The tree is built with both corners loaded; repair then reads one at a time
 set ::env(CORNER) ""
 source flow/load.tcl
 
@@ -108,9 +108,11 @@ set trunk_buffer BUFx16f_ASAP7_75t_SL
 set trunk_step   100
 set trunk_levels 2
 
+# A buffer and its output net take distinct names, since a netlist cannot
+# hold a cell and a wire of one name
 proc add_trunk_buffer {name x y input} {
   set block [ord::get_db_block]
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $::trunk_buffer] $name]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $::trunk_buffer] ${name}_buf]
   $inst setLocation [expr {round($x)}] [expr {round($y)}]
   $inst setPlacementStatus PLACED
   set output [odb::dbNet_create $block $name]
@@ -265,7 +267,7 @@ foreach iterm $core_loads {
 }
 dict for {tap loads} $ungated {
   lassign [lindex $taps $tap] x y tap_net
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $tap_buffer] [$core_net getName]_t$tap]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $tap_buffer] [$core_net getName]_t${tap}_buf]
   $inst setLocation [expr {round($x)}] [expr {round($y)}]
   $inst setPlacementStatus PLACED
   set net [odb::dbNet_create $block [$core_net getName]_t$tap]
@@ -464,48 +466,24 @@ foreach inst $clock_insts {
 }
 puts "Clock path: [llength $clock_insts] cells, $swapped swapped to SLVT"
 
-detailed_placement
-write_db $build/7_1_tree.odb
-
-# =============================================================================
-# Post-tree constraints
-# =============================================================================
-
-# Port budgets count from the registers' mean arrival once the tree stands
-set ::clock_tree_built 1
-foreach file $mode_sdc(acquire) {
-  read_sdc $file
+# A netlist cannot hold a cell and a wire of one name
+set cell_names {}
+foreach inst [$block getInsts] {
+  dict set cell_names [$inst getName] 1
 }
-estimate_parasitics -placement
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-
-# =============================================================================
-# Repair
-# =============================================================================
-
-# As at placement, without the crowded cells; hold may take the delay cells
-set crowded_cells [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7*}]
-set delay_cells   [get_lib_cells HB*_ASAP7*]
-set_dont_use $crowded_cells
-unset_dont_use $delay_cells
-set hold_margin 10
-
-repair_timing -setup -verbose
-repair_timing -hold -hold_margin $hold_margin -verbose
-
-# =============================================================================
-# Legalize
-# =============================================================================
+set clashes 0
+foreach net [$block getNets] {
+  if {[dict exists $cell_names [$net getName]]} {
+    puts "Name clash: cell and net [$net getName]"
+    incr clashes
+  }
+}
+if {$clashes} {
+  error "$clashes cell and net names clash"
+}
 
 detailed_placement
 optimize_mirroring
 check_placement -verbose
-
-estimate_parasitics -placement
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -digits 1
-
 global_connect
-write_db $build/7_cts.odb
+write_db $build/7_1_tree.odb

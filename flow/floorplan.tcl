@@ -195,10 +195,15 @@ set_io_pin_constraint -pin_names $north_pins -region [edge_region north]
 set_io_pin_constraint -pin_names $east_pins  -region [edge_region east]
 set_io_pin_constraint -pin_names $south_pins -region [edge_region south]
 
-# clk_fast and rst_n sit at the corner itself, beside the clock control
-set corner_x [expr {$core_left + 1.0}]
-place_pin -pin_name clk_fast -layer $pin_layer_north_south -location [list $corner_x 0] -pin_size {0.024 0.24}
-place_pin -pin_name rst_n    -layer $pin_layer_east_west   -location [list 0 [expr {$core_bottom + 1.0}]] -pin_size {0.24 0.024}
+# clk_fast and rst_n sit at the corner itself, beside the clock control.
+# A location is the pin's center, so each lies half its length in from the
+# die's edge.
+set corner_x   [expr {$core_left + 1.0}]
+set pin_length 0.24
+place_pin -pin_name clk_fast -layer $pin_layer_north_south -location [list $corner_x [expr {$pin_length / 2}]] \
+  -pin_size [list 0.024 $pin_length]
+place_pin -pin_name rst_n    -layer $pin_layer_east_west   -location [list [expr {$pin_length / 2}] [expr {$core_bottom + 1.0}]] \
+  -pin_size [list $pin_length 0.024]
 
 place_pins -hor_layers $pin_layer_east_west -ver_layers $pin_layer_north_south -min_distance 0.288
 

@@ -94,9 +94,9 @@ set scan_enable_tile   32.4
 # =============================================================================
 
 set modes              {acquire track shift}
-set mode_sdc(acquire)  {flow/constraints/acquire.sdc flow/constraints/common.sdc flow/constraints/functional.sdc}
-set mode_sdc(track)    {flow/constraints/track.sdc flow/constraints/common.sdc flow/constraints/functional.sdc}
-set mode_sdc(shift)    {flow/constraints/shift.sdc flow/constraints/common.sdc flow/constraints/shift_ports.sdc}
+set mode_sdc(acquire)  {flow/constraints/acquire.sdc flow/constraints/common.sdc flow/constraints/functional.sdc flow/constraints/crossings.sdc}
+set mode_sdc(track)    {flow/constraints/track.sdc flow/constraints/common.sdc flow/constraints/functional.sdc flow/constraints/crossings.sdc}
+set mode_sdc(shift)    {flow/constraints/shift.sdc flow/constraints/common.sdc flow/constraints/shift_ports.sdc flow/constraints/crossings.sdc}
 set slew_margin        10
 set cap_margin         10
 set max_fanout         24

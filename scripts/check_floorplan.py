@@ -102,7 +102,7 @@ proc dump {path output} {
     set master [$inst getMaster]
     if {[$master isBlock]} {
       puts $file "macro\t[$inst getName]\t[$master getName]\t[$inst getOrient]\t[box [$inst getBBox]]"
-    } elseif {![string match TAPCELL* [$master getName]]} {
+    } elseif {![string match TAPCELL* [$master getName]] && ![string match FILLER* [$master getName]]} {
       set cells [expr {$cells + [microns [$master getWidth]] * [microns [$master getHeight]]}]
       puts $file "cell\t[box [$inst getBBox]]"
     }
@@ -242,6 +242,14 @@ def check_settings(check, settings):
         check.expect(float(settings.get(name, 0)) > 0, f"{name} is not set")
 
 
+def utilization_of(database):
+    """Cells (taps and fillers aside) and macros over the core area."""
+    core = numbers(database["core"])
+    macro_area = sum((numbers(m[3])[2] - numbers(m[3])[0]) * (numbers(m[3])[3] - numbers(m[3])[1])
+                     for m in database["macros"])
+    return (float(database["cell_area"]) + macro_area) / ((core[2] - core[0]) * (core[3] - core[1]))
+
+
 def check_outline(check, floorplan):
     core = numbers(floorplan["core"])
     width, height = core[2] - core[0], core[3] - core[1]
@@ -310,6 +318,8 @@ def check_pins(check, placed):
         box = numbers(box)
         side = side_of(box, die)
         level = int(layer[1:])
+        check.expect(die[0] <= box[0] and die[1] <= box[1] and box[2] <= die[2] and box[3] <= die[3],
+                     f"pin {name} reaches outside the die")
         check.expect(int(SIGNAL_LAYERS[0][1:]) <= level <= int(SIGNAL_LAYERS[1][1:]),
                      f"pin {name} is on {layer}, outside M2 to M7")
         if name in CORNER_PORTS:
@@ -394,7 +404,8 @@ def main():
     check_power(check, placed)
     lengths = check_chains(check, placed, report)
 
-    print(f"utilization at floorplan {utilization:.3f}, chains {lengths}")
+    print(f"utilization at floorplan {utilization:.3f}, of {arguments.odb} {utilization_of(placed):.3f}, "
+          f"chains {lengths}")
     for failure in check.failures:
         print(f"FAIL {failure}")
     if check.failures:

@@ -2,15 +2,21 @@
 # clock_report.tcl : insertion delay and skew of each clock in one mode
 # -----------------------------------------------------------------------------
 #
-# Environment: CLOCK_ODB (a database with its tree), MODE, and the targets in
+# Environment: CLOCK_ODB (a database with its tree), CLOCK_SPEF (optional,
+# its extracted parasitics), MODE, and the targets in
 # ps LATENCY_PS (every leaf), CORE_LATENCY_PS (clk_core leaves in acquire and
-# track) and SKEW_PS (per clock). Both corners are read. A leaf's latency is
+# track) and SKEW_PS (per clock). A leaf's latency is
 # the midway of its early and late arrival, as for the port budgets; the mean
 # and the skew use it, and the maximum uses the late arrival. Exits 1 on a
 # miss or when a register that a clock can reach has no arrival at all.
 
 source flow/settings.tcl
-set ::env(CORNER) ""
+# CORNER names one corner, as sign-off reads them; both otherwise. With both
+# loaded, a generated clock's latency at the fast corner takes the slow
+# corner's delay up to its source, so the Makefile reads one at a time.
+if {![info exists ::env(CORNER)]} {
+  set ::env(CORNER) ""
+}
 source flow/load.tcl
 
 set mode         $::env(MODE)
@@ -29,7 +35,15 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 # Clock wires on the trunk's layers, as the tree stage estimates them
 set_wire_rc -clock -layers {M6 M7}
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+# A routed database is read with its extracted parasitics (CLOCK_SPEF), any
+# other with the placement estimate
+if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
+  read_spef $::env(CLOCK_SPEF)
+  puts "Parasitics: $::env(CLOCK_SPEF)"
+} else {
+  estimate_parasitics -placement
+  puts "Parasitics: placement estimate"
+}
 
 # =============================================================================
 # Leaf arrivals

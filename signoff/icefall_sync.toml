@@ -5,10 +5,14 @@
 include = "signoff/icefall_sync.limits.toml"
 design  = "design.json"
 
+# The final database by default; an earlier stage's with -D final=NAME
+[vars]
+final = "final"
+
 [files]
 synth = "build/flow/synth.v"
-odb   = "build/flow/final.odb"
-gds   = "build/flow/final.gds"
+odb   = "build/flow/$final.odb"
+gds   = "build/flow/$final.gds"
 
 # =============================================================================
 # Modes
@@ -16,15 +20,15 @@ gds   = "build/flow/final.gds"
 
 [[mode]]
 name = "acquire"
-sdc  = ["flow/constraints/acquire.sdc", "flow/constraints/common.sdc", "flow/constraints/functional.sdc"]
+sdc  = ["flow/constraints/acquire.sdc", "flow/constraints/common.sdc", "flow/constraints/functional.sdc", "flow/constraints/crossings.sdc"]
 
 [[mode]]
 name = "track"
-sdc  = ["flow/constraints/track.sdc", "flow/constraints/common.sdc", "flow/constraints/functional.sdc"]
+sdc  = ["flow/constraints/track.sdc", "flow/constraints/common.sdc", "flow/constraints/functional.sdc", "flow/constraints/crossings.sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["flow/constraints/shift.sdc", "flow/constraints/common.sdc", "flow/constraints/shift_ports.sdc"]
+sdc  = ["flow/constraints/shift.sdc", "flow/constraints/common.sdc", "flow/constraints/shift_ports.sdc", "flow/constraints/crossings.sdc"]
 
 # =============================================================================
 # Macros

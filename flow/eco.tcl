@@ -1,0 +1,156 @@
+# -----------------------------------------------------------------------------
+# eco.tcl : timing repair on the routed database with extracted parasitics,
+# in rounds of one mode at one corner
+# -----------------------------------------------------------------------------
+#
+# Each round (eco_rounds in route_settings.tcl: mode, corner, repair) extracts the routed
+# layout, and where the mode misses at that corner repairs it, legalizes only
+# the new and changed cells, takes the wires off every net whose pins moved
+# and routes again, globally and in detail. A round without misses changes
+# nothing. One corner is loaded a round, as in repair.tcl, since a forwarded
+# clock's latency mixes the corners when both are loaded.
+
+source flow/settings.tcl
+source flow/route_settings.tcl
+set build $::env(BUILD)
+
+# Extraction drops the router's patches from the database in its session, so
+# each round extracts in a session of its own that writes only the SPEF.
+proc eco_session {log round} {
+  set ::env(ECO_ROUND) $round
+  exec openroad -no_init -no_splash -exit -threads $::env(THREADS) -log $::build/logs/$log.log flow/eco.tcl \
+    >@ stdout 2>@ stderr
+}
+
+if {![info exists ::env(ECO_ROUND)]} {
+  # Driver: two sessions a round, each round reading the last one's output
+  set input 9_route.odb
+  set index 0
+  foreach {mode corner repair} $eco_rounds {
+    incr index
+    set output 10_eco_$index.odb
+    eco_session 10_eco_${index}_extract "extract $input 10_eco_$index.spef $mode $corner $repair"
+    eco_session 10_eco_${index}_repair  "repair $input $output $mode $corner $repair"
+    set input $output
+  }
+  file copy -force $build/$input $build/10_eco.odb
+  exit
+}
+
+lassign $::env(ECO_ROUND) step input output mode corner repair
+set repair [split $repair +]
+set ::env(CORNER) $corner
+source flow/load.tcl
+
+read_db $build/$input
+set_wire_models
+set block [ord::get_db_block]
+
+# =============================================================================
+# Extraction
+# =============================================================================
+
+if {$step eq "extract"} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $build/$output
+  exit
+}
+
+set spef $build/10_eco_[regsub {^10_eco_(\d+)\.odb$} $output {\1}].spef
+set ::clock_tree_built 1
+foreach file $mode_sdc($mode) {
+  read_sdc $file
+}
+read_spef $spef
+
+with_output_to_variable setup {report_worst_slack -max -digits 1}
+with_output_to_variable hold  {report_worst_slack -min -digits 1}
+puts "ECO round: $mode $corner [join $repair +], routed: [string trim $setup] | [string trim $hold]"
+
+set misses 0
+if {"setup" in $repair && [worst_slack -max] < 0} {
+  incr misses
+}
+if {"hold" in $repair && [worst_slack -min] < 0} {
+  incr misses
+}
+if {!$misses} {
+  puts "SUMMARY eco $mode $corner | no miss to repair | [string trim $setup] | [string trim $hold]"
+  file copy -force $build/$input $build/$output
+  exit
+}
+
+# =============================================================================
+# Repair
+# =============================================================================
+
+# Where each cell stands and what it is, to find what the repair touched
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+}
+
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $trunk_min_layer-$max_routing_layer
+global_route -start_incremental
+
+set crowded_cells [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7*}]
+set delay_cells   [get_lib_cells HB*_ASAP7*]
+set_dont_use $crowded_cells
+unset_dont_use $delay_cells
+if {"setup" in $repair} {
+  repair_timing -setup -verbose
+}
+if {"hold" in $repair} {
+  repair_timing -hold -hold_margin $eco_hold_margin -verbose
+}
+
+# Only new and changed cells move in legalization
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+  if {![dict exists $before $name] || [dict get $before $name] ne $now} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Nets whose pins changed or moved lose their wires and are routed again
+set rerouted {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    dict set rerouted [$net getName] $net
+  }
+}
+foreach net [dict values $rerouted] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "ECO: [llength $changed] new or changed cells, [dict size $rerouted] nets routed again"
+
+global_route -end_incremental
+detailed_route -droute_end_iter $route_end_iteration -verbose 1 \
+  -output_drc $build/reports/10_eco_drc_[file rootname $output].rpt
+global_connect
+write_db $build/$output
+
+# Timing on estimates for the new wires; the next round extracts them
+estimate_parasitics -global_routing
+with_output_to_variable setup {report_worst_slack -max -digits 1}
+with_output_to_variable hold  {report_worst_slack -min -digits 1}
+puts "SUMMARY eco $mode $corner | repaired | [string trim $setup] | [string trim $hold] (estimated on changed nets)"
