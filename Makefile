@@ -168,14 +168,15 @@ model-test:
 function:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants --out build/signoff/function -j $(THREADS)
 
-ci: model-test function ci-flow place check-floorplan check-floorplan-bad signoff-early check-reset-x check-slvt
+ci: model-test function check-coverage ci-flow place check-floorplan check-floorplan-bad signoff-early check-reset-x check-slvt
 
 clean:
 	rm -rf $(BUILD)
 
-# Layout picture of the placed design, for the record
-picture: $(BUILD)/6_placed.odb
-	PICTURE_ODB=$(BUILD)/6_placed.odb PICTURE_PNG=runs/layout.png QT_QPA_PLATFORM=offscreen \
+# Layout picture of a stage's database (the final one by default), for the record
+PICTURE_ODB ?= $(BUILD)/final.odb
+picture: $(PICTURE_ODB)
+	PICTURE_ODB=$(PICTURE_ODB) PICTURE_PNG=runs/layout.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit flow/layout_picture.tcl
 
 # =============================================================================

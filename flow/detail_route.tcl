@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# detail_route.tcl : detailed routing on M2 to M7 along the global routes
+# detail_route.tcl : detailed routing along the global routes
 # -----------------------------------------------------------------------------
 
 source flow/settings.tcl

@@ -1,14 +1,6 @@
 # -----------------------------------------------------------------------------
-# eco.tcl : timing repair on the routed database with extracted parasitics,
-# in rounds of one mode at one corner
+# eco.tcl : timing repair on the routed database
 # -----------------------------------------------------------------------------
-#
-# Each round (eco_rounds in route_settings.tcl: mode, corner, repair) extracts the routed
-# layout, and where the mode misses at that corner repairs it, legalizes only
-# the new and changed cells, takes the wires off every net whose pins moved
-# and routes again, globally and in detail. A round without misses changes
-# nothing. One corner is loaded a round, as in repair.tcl, since a forwarded
-# clock's latency mixes the corners when both are loaded.
 
 source flow/settings.tcl
 source flow/route_settings.tcl
@@ -22,8 +14,14 @@ proc eco_session {log round} {
     >@ stdout 2>@ stderr
 }
 
+# =============================================================================
+# Rounds
+# =============================================================================
+
+# Each round of eco_rounds extracts, then repairs where its mode misses. A
+# round without a miss changes nothing. Every repair pays for a detailed
+# route, so the rounds are few.
 if {![info exists ::env(ECO_ROUND)]} {
-  # Driver: two sessions a round, each round reading the last one's output
   set input 9_route.odb
   set index 0
   foreach {mode corner repair} $eco_rounds {
@@ -39,7 +37,14 @@ if {![info exists ::env(ECO_ROUND)]} {
 
 lassign $::env(ECO_ROUND) step input output mode corner repair
 set repair [split $repair +]
-set ::env(CORNER) $corner
+# load.tcl reads both corners when CORNER is empty
+if {$step eq "extract"} {
+  set ::env(CORNER) slow
+} elseif {$corner eq "slow+fast"} {
+  set ::env(CORNER) ""
+} else {
+  set ::env(CORNER) $corner
+}
 source flow/load.tcl
 
 read_db $build/$input
@@ -62,7 +67,19 @@ set ::clock_tree_built 1
 foreach file $mode_sdc($mode) {
   read_sdc $file
 }
-read_spef $spef
+# The kit has one set of extraction rules, so every corner reads one SPEF
+foreach loaded $corners {
+  read_spef -corner $loaded $spef
+}
+
+# With both corners loaded, the forwarded clock's fast-corner latency takes
+# the slow corner's delay up to its source, so the stream outputs show hold
+# misses that a one-corner session (and sign-off) does not. Their hold is
+# left out of this session alone; the tree stage repaired it at the fast
+# corner by itself, and sign-off times it again.
+if {[llength $corners] > 1} {
+  set_false_path -hold -to [get_ports {sym_data* sym_valid rpt_data* rpt_valid}]
+}
 
 with_output_to_variable setup {report_worst_slack -max -digits 1}
 with_output_to_variable hold  {report_worst_slack -min -digits 1}

@@ -1,6 +1,5 @@
 # -----------------------------------------------------------------------------
-# global_route.tcl : global routing, signals on M2 to M7, clock trunk on M6
-# and M7
+# global_route.tcl : global routing and setup repair on its estimates
 # -----------------------------------------------------------------------------
 
 source flow/settings.tcl
@@ -59,6 +58,14 @@ proc summary {label} {
   with_output_to_variable hold  {report_worst_slack -min -digits 1}
   with_output_to_variable total {report_tns -max -digits 1}
   puts "SUMMARY global_route $label acquire slow | [string trim $setup] | [string trim $hold] | [string trim $total]"
+
+  # Failing endpoints by unit, the top level of the register's name
+  set units {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max 0] {
+    set unit [lindex [split [get_full_name [$path pin]] .] 0]
+    dict incr units $unit
+  }
+  puts "FAILING $label [lsort -stride 2 -index 1 -integer -decreasing $units]"
 }
 
 estimate_parasitics -global_routing

@@ -1,6 +1,5 @@
 # -----------------------------------------------------------------------------
-# route_settings.tcl : settings of routing and finishing, apart from
-# settings.tcl so that a change here reruns only the stages from routing on
+# route_settings.tcl : settings of routing and finishing
 # -----------------------------------------------------------------------------
 
 # Clock nets that drive no register take the upper two routing layers
@@ -17,12 +16,9 @@ set route_end_iteration 64
 # after routing can break spacing to the wires
 set fill_cells         {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
 
-# ECO rounds on the routed database: mode, corner, and what is repaired
-# (setup, hold or setup+hold), each with that corner alone loaded
+# ECO rounds on the routed database: mode, corners (slow+fast for both) and
+# what is repaired (setup, hold or setup+hold)
 set eco_rounds {
-  acquire slow setup+hold
-  acquire fast hold
-  shift   fast hold
-  shift   slow hold
+  acquire slow+fast setup+hold
 }
 set eco_hold_margin 5

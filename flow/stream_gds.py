@@ -1,16 +1,6 @@
 # -----------------------------------------------------------------------------
-# stream_gds.py : GDS of the final layout, from its DEF and the kit's cell
-# layouts
+# stream_gds.py : GDS of the final layout
 # -----------------------------------------------------------------------------
-#
-# Usage: $PYTHON_EXE flow/stream_gds.py DEF GDS TOP PLATFORM_DIR MACRO...
-#
-# The DEF is read with the platform's layer map and the LEF files named here
-# by absolute path (the technology file's own LEF path counts from the DEF's
-# folder). Each standard cell's abstract is then replaced by its layout from
-# the kit's GDS; the SRAMs have no layout in the kit and stay as their LEF
-# pins, which sign-off treats as black boxes. The output holds the top cell
-# and what it instantiates.
 
 import glob
 import os
@@ -34,8 +24,15 @@ def main():
     for path in lef_files:
         if not os.path.isfile(path):
             sys.exit(f"stream_gds: missing LEF {path}")
+    # The technology file's own LEF path counts from the DEF's folder, so the
+    # LEFs are named here in full
     options.lefdef_config.lef_files = lef_files
     options.lefdef_config.read_lef_with_def = False
+
+    # Every cell starts as its LEF abstract, so that the SRAMs, which have no
+    # layout in the kit, keep their pins
+    options.lefdef_config.macro_resolution_mode = 1
+    options.lefdef_config.produce_lef_pins = True
 
     layout = kdb.Layout()
     layout.read(def_file, options)
@@ -43,8 +40,8 @@ def main():
     if top is None:
         sys.exit(f"stream_gds: no cell {top_name} in {def_file}")
 
-    # Cell layouts of the kit; a cell that the DEF uses and no GDS has, other
-    # than the SRAMs and the via cells, is an error
+    # Kit cell layouts replace their abstracts. The SRAMs have no layout in
+    # the kit and keep their LEF pins; any other cell without one is an error.
     cell_gds = sorted(glob.glob(os.path.join(platform, "gds", "asap7sc7p5t_28_*_220121a.gds")))
     if not cell_gds:
         sys.exit("stream_gds: no cell GDS in the platform")

@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# clock_report.tcl : insertion delay and skew of each clock in one mode
+# clock_report.tcl : insertion delay and skew per clock
 # -----------------------------------------------------------------------------
 #
 # Environment: CLOCK_ODB (a database with its tree), CLOCK_SPEF (optional,

@@ -61,6 +61,14 @@ what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "lockup latches hold each chain across a change of clock domain"
 
+[[allow]]
+what   = "unread_input"
+names  = [
+  "pwdata[16]", "pwdata[17]", "pwdata[18]", "pwdata[19]", "pwdata[20]", "pwdata[21]", "pwdata[22]", "pwdata[23]",
+  "pwdata[24]", "pwdata[25]", "pwdata[26]", "pwdata[27]", "pwdata[28]", "pwdata[29]", "pwdata[30]", "pwdata[31]",
+]
+reason = "every writable register field lies in bits 15:0 (interface, section 5, register map), so the upper half of the APB3 write data reaches no register"
+
 # =============================================================================
 # Crossings
 # =============================================================================
@@ -105,3 +113,12 @@ reason = "in scan mode each reset bypasses its synchronizer and is driven by the
 module = "chan_est"
 text   = ["entry = {"]
 reason = "the segment rotation table is a constant ROM written out by scripts/gen_rotation_rom.py; each case arm is a table entry, not a decision, and a packet reaches only the phases that its carrier offset gives"
+
+# =============================================================================
+# Goals
+# =============================================================================
+
+# The die that the 53% outline gave at RTL freeze (248.13 x 166.86 um)
+[[goal]]
+figure = "die_area_um2"
+max    = 41403
