@@ -251,7 +251,8 @@ ROUTE_SETTINGS := flow/settings.tcl flow/route_settings.tcl
 GRT_KEY    := $(call content_key,global_route,$(REPAIR5_KEY) $(ROUTE_SETTINGS) flow/global_route.tcl,)
 DRT_KEY    := $(call content_key,detail_route,$(GRT_KEY) flow/detail_route.tcl,)
 ECO_KEY    := $(call content_key,eco,$(DRT_KEY) flow/eco.tcl,)
-FINISH_KEY := $(call content_key,finish,$(ECO_KEY) flow/finish.tcl,)
+FINISH_IN  ?= 10_eco.odb
+FINISH_KEY := $(call content_key,finish,$(ECO_KEY) flow/finish.tcl,$(FINISH_IN))
 GDS_KEY    := $(call content_key,gds,$(FINISH_KEY) flow/stream_gds.py,)
 
 .PHONY: global-route route eco finish gds
@@ -275,8 +276,9 @@ $(BUILD)/10_eco.odb: $(ECO_KEY) | $(BUILD)/9_route.odb
 
 finish: $(BUILD)/final.odb
 
-$(BUILD)/final.odb: $(FINISH_KEY) | $(BUILD)/10_eco.odb
-	FINISH_IN=10_eco.odb $(OPENROAD) -log $(BUILD)/logs/11_finish.log flow/finish.tcl
+# FINISH_IN=9_route.odb finishes the routed database without the ECO stage
+$(BUILD)/final.odb: $(FINISH_KEY) | $(BUILD)/$(FINISH_IN)
+	FINISH_IN=$(FINISH_IN) $(OPENROAD) -log $(BUILD)/logs/11_finish.log flow/finish.tcl
 
 gds: $(BUILD)/final.gds
 

@@ -532,6 +532,10 @@ delay lines, pipeline registers and arithmetic of the units came out larger than
 every ASAP7 flop needs an inverter on its QN output. ``CHEST_TAPS`` is therefore at the low end of
 its range.
 
+At RTL freeze (the RTL of commit 4e0b768) the 53% outline gives a core of 243.81 x 162.54 um and,
+with 2.16 um margins, a die of 248.13 x 166.86 um (41,403 um2). That die area is a goal of the
+sign-off configuration from then on.
+
 8. Scan and Test
 ================
 
