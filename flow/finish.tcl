@@ -8,8 +8,16 @@ set build $::env(BUILD)
 
 read_db $build/$::env(FINISH_IN)
 
-# Every free site of every row takes a filler, so that wells and rails run on
-filler_placement $fill_cells
+# Every free site of every row takes a filler, so that wells and rails run on.
+# The placer matches a filler's threshold implant to its neighbours', so each
+# filler comes in all three flavours.
+set fillers {}
+foreach cell $fill_cells {
+  foreach flavour {L R SL} {
+    lappend fillers [regsub {_R$} $cell _$flavour]
+  }
+}
+filler_placement $fillers
 global_connect
 check_placement -verbose
 
