@@ -85,6 +85,52 @@ neighbouring words of the unpacked arrays into wide ones (``entry_im[4:7]`` beco
 to X, passed all seven ``rtl`` items on a netlist without layout. That change reruns the whole flow
 and is not in this pass.
 
-4. Open
+4. Detailed Routing
+===================
+
+Detailed routing (``flow/detail_route.tcl``, eight threads) took 12 minutes of pin access and
+about 15 more of preparation, then its iterations, with a peak of 39.4 GB:
+
+.. table:: Router violations by iteration
+
+   ========= ============ ============= ==========================================================
+   Iteration Violations   Elapsed       Main kinds
+   ========= ============ ============= ==========================================================
+   0         34,087       1 h 04 min    eolKeepOut and Recheck on M2, Short on M2, Rect Only on M5
+   1         3,194        1 h 17 min    eolKeepOut on M2, Recheck on M2 and M3, Rect Only on M5
+   2         1,641        32 min        eolKeepOut and Recheck on M2, Rect Only on M5 (240)
+   3         310          10 min        Rect Only on M5 (195) and M4 (54)
+   4 to 7    236 to 195   about 3 min   Rect Only on M5 (159) and M4 (30) in iteration 7
+   ========= ============ ============= ==========================================================
+
+The Rect Only markers on M5 stayed near 200 from the first iteration on, while every other kind
+fell away, which points at fixed shapes rather than congestion. The signal pins of the north and
+south edges are on M5 and those of the east and west edges on M4, so the pin shapes are the first
+suspect; the router's marker file, written only at its end, would show it. The run had finished 9
+iterations (186 markers) when the session closed, so this pass has no routed database, no ECO, no final
+database or GDS, and no sign-off run on a layout.
+
+5. Project Checks
+=================
+
+On a netlist written from the repaired tree database (``7_cts.odb``), the scan shift passed through
+all eight chains (8 passed, 0 failed). The four-state reset simulation failed 5 of its 36 checks
+there: ``scan_out[6:0]`` is unknown after reset, since seven chains end on flops without a reset.
+It passes on the synthesized netlist, where ``scan_out`` is tied low. The check stays as it is.
+The floorplan check (898 checks) and the SLVT share (0.9%, 1,095 cells) pass on the placed
+database, and ``make ci-flow``, ``signoff --early`` (lock, placement, exceptions, constrained and
+sdc) and ``signoff --only lock,design`` pass with the new constraints.
+
+6. Open
 =======
 
+- The router's Rect Only markers on M5 and M4: read their places and fix the shapes behind them,
+  then route again with a marker report every few iterations.
+- Detailed routing takes over three hours at this size. The M2 markers of iteration 0 suggest
+  keeping more of M2 free in global routing.
+- Acquire setup at global route (-55.9 ps) sits behind valid and select fan-outs of about 250 ps
+  in ``preamble_det`` and ``chan_est``.
+- ``clk_core`` skew of 89 ps at SS against 80, and 387 ps of insertion delay in shift against 350.
+- The synthesis change for the ``rtl`` check, and ``scan_out`` gated by ``scan_mode`` for the
+  four-state reset check. Both rerun the flow.
+- The ECO stage, the final database, the GDS and the sign-off run on them.

@@ -15,10 +15,16 @@ Area is the core outline. A dash marks a figure that the stage does not produce.
    r02   4e0b768    placed    -5.6     -0.045    -14.1    -         -     128,085      243.8 x 162.5
    r03   4e0b768    tree      -267.8   -         -304.3   -         -     130,347      243.8 x 162.5
    r04   4e0b768    tree      -35.5    -0.96     -67.6    -         -     -            243.8 x 162.5
+   r05   4e0b768    placed    -5.8     -0.092    -13.8    -         -     128,010      243.8 x 162.5
+   r05   4e0b768    tree      +0.1     0         +9.5     -         -     -            243.8 x 162.5
+   r05   4e0b768    groute    -55.9    -0.54     -8.3     0         -     -            243.8 x 162.5
+   r05   4e0b768    droute    -        -         -        -         186   -            243.8 x 162.5
    ===== ========== ========= ======== ========= ======== ========= ===== ============ ==================
 
 Commit is that of the RTL. r03 stopped after the clock tree, before repair, with both corners in
-one session; r04 is the designed tree with repair after it. The records are the files named after each run in this folder.
+one session; r04 is the designed tree with repair after it. r05's tree row is after its five repair
+rounds of one corner each (hold at FF), and its global-route row uses the router's estimate at SS,
+hold included. Its detailed-route row gives the router's markers after 9 iterations, unfinished. The records are the files named after each run in this folder.
 
 The worst setup and hold of each mode at both corners are given below, in ps, with utilization
 (cells, taps and macros over the core) at floorplan and after placement repair. The r01 placed
@@ -35,4 +41,7 @@ utilization was measured on a repeat of r01 with the same RTL and flow.
    r02   acquire -5.6       -6.8      +191.7     -14.1     53.0%        59.3%
    r02   track   +200.1     -6.8      +317.7     -14.1
    r02   shift   +2622.6    -25.9     +3775.5    -22.5
+   r05   acquire -5.8       -6.8      +196.5     -13.8     53.0%        58.9%
+   r05   track   +252.6     -6.8      +340.7     -13.8
+   r05   shift   +280.1     -24.1     +617.4     -21.9
    ===== ======= ========== ========= ========== ========= ============ ==============

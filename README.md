@@ -7,67 +7,84 @@ the channel and the symbol timing, and despreads the header and data into 8-bit 
 symbols on a valid/ready stream. It is one flat block, `icefall_sync`, in ASAP7 at a 1.0 GHz core
 clock (SS, 0.63 V, 100 C), with three modes: `acquire`, `track` and `shift`.
 
-![Placed layout of run r02, with the placement density](runs/layout.png)
+![Clock-tree database of run r05, with the placement density](runs/layout.png)
 
 The design is **not signed off**. The specification is [doc/plan.rst](doc/plan.rst), the ports and
 registers are in [doc/interface.rst](doc/interface.rst) and the review table is
 [doc/design_review.rst](doc/design_review.rst).
 
+**RTL freeze** is declared at the RTL of commit 4e0b768, the last commit to change `rtl/`. From
+here on an RTL change needs a reason from a report, a review or a failing test. At freeze the 53%
+outline gives a die of 248.13 x 166.86 um (41,403 um2), which the sign-off configuration holds as
+a goal.
+
 ## Targets
 
-The figures below come from the runs named in each row. Run r02
-([runs/r02_timing_closure.rst](runs/r02_timing_closure.rst)) is the latest placement, on the RTL of
-commit 4e0b768 and the flow of commit 299cf37; r01 is the first. The bench and mutant figures come
-from `signoff run` on commit 299cf37 (the CI run and a coverage run).
+The figures below come from the runs named in each row. Run r05
+([runs/r05_first_full_pass.rst](runs/r05_first_full_pass.rst)) is the latest, on the RTL of commit
+4e0b768 and the flow of commit 22d85d1; r02 and r04 are earlier placements and trees. The bench,
+mutant and coverage figures come from `signoff run` (CI and coverage runs on those commits).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup, acquire, SS | 0 ps at sign-off; within -50 ps at placement | -5.6 ps (TNS -45 ps) | r02 |
-| Setup, track, SS | 0 ps | +200 ps | r02 |
-| Setup, shift, SS | 0 ps | +2,623 ps | r02 |
-| Hold | 0 ps at SS and FF | -14.1 ps (acquire, FF) and -25.9 ps (shift, SS), before hold repair | r02 |
-| Insertion delay | 350 ps; 420 ps for `clk_core` leaves | `clk_core` max 360 ps in acquire, 384 ps in track, 399 ps in shift (SS), designed tree | r04 |
-| Skew per domain | 80 ps | `clk_core` 59 ps in both rate modes (SS) | r04 |
-| SLVT share | at most 32% of cells | 0.9% (1,167 cells) | r02 |
-| Utilization at floorplan | 53% | 53.0% | r02 |
-| Outline | 3:2 | 243.8 x 162.5 um core | r02 |
-| Placed cells | about 50,000 | 128,085 (plus 5,834 taps) | r02 |
+| Setup, acquire, SS | 0 ps at sign-off | -55.9 ps (TNS -0.54 ns, 89 endpoints) at global route after its repair; +0.1 ps after the tree's repair rounds | r05 |
+| Setup, track, SS | 0 ps | +252.6 ps at placement | r05 |
+| Setup, shift, SS | 0 ps | +275.2 ps after the tree's repair rounds | r05 |
+| Hold | 0 ps at SS and FF | +9.5 ps acquire FF, +10.0 ps shift FF, +23.5 ps at SS after the tree's repair rounds; -8.3 ps at SS after the global-route repair | r05 |
+| Insertion delay | 350 ps; 420 ps for `clk_core` leaves | `clk_core` max 353.9 ps in acquire, 377.9 ps in track, 387.3 ps in shift (SS, placement estimate) | r05 |
+| Skew per domain | 80 ps | `clk_core` 88.8 ps in acquire and track, 90.2 ps in shift (SS); 57.1 ps at FF | r05 |
+| SLVT share | at most 32% of cells | 0.9% (1,095 cells) placed | r05 |
+| Utilization at floorplan | 53% | 53.0% (58.9% placed) | r05 |
+| Outline | 3:2 | core 243.81 x 162.54 um, die 248.13 x 166.86 um | r05 |
+| Placed cells | about 50,000 | 128,010 (plus taps) | r05 |
 | `CHEST_TAPS` | 48 to 80, nearest 50,000 cells | 48 | r01, r02 |
 | Track cycles per 1,000 groups | at most 1,000 | 1,000 | bench `test=workload` |
 | FIFO overflows | 0 | 0 | bench `test=workload` |
-| Rate switch | within 16 `clk_fast` cycles | longest `sym_clk` interval 8 ns to track, 4 ns back (clock stopped 7.5 and 3.5 ns) | bench `test=rate_switch` |
+| Rate switch | within 16 `clk_fast` cycles | longest `sym_clk` interval 8 ns to track, 4 ns back (clock stopped 7.5 and 3.5 ns); passes on the synthesized and the tree netlist in gate-level simulation | bench `test=rate_switch`, r05 |
 | Mutants caught | 26 of 30, and 14 of 20 in control | passed | `signoff --only mutants` |
 | Coverage, lines and branches | 90% | passed | `signoff --only coverage` |
-| Static IR drop | 3% per rail | not run: no routed database | - |
-| Routing layers | signals M2 to M7, power M8 and M9 | held by the floorplan check | r02 |
+| Global-route overflow | none | none (19.6% of resources) | r05 |
+| Detailed-route violations | none | 186 router markers after 9 iterations, mostly Rect Only on M5 and M4; routing did not finish in the session | r05 |
+| Static IR drop | 3% per rail | not measured: no final database | - |
+| Routing layers | signals M2 to M7, power M8 and M9 | held by the floorplan check | r05 |
 
+`icefall_sync` is the only level, so its timing is flat.
 
 ## Status
 
-Closed work: the specification, interface and review table, the bit-exact reference model
-with its generated cases, the full RTL, the self-checking testbench (twelve runs, passing on RTL),
-the constraints for the three modes, and the flow through detailed placement with scan stitching.
-The project's own checks run: the floorplan and scan check, the four-state reset simulation on the
-synthesized netlist, the SLVT share, and the scan shift through all eight chains (on a stitched
-netlist; about eight minutes, so not in CI). Each of these is seen to fail on a bad input under
-`tests/cases/`.
+Closed work: the specification, interface and review table, the bit-exact reference model with its
+generated cases, the full RTL (frozen), the self-checking testbench (twelve runs), the constraints
+for the three modes, and the flow in make stages from synthesis through scan, placement, the
+designed clock tree, repair rounds and global routing, all run in r05. The later stages are written
+and `make signoff` runs them all, but of them only detailed routing has run on this design (not to
+its end); the fill, final database and GDS stages were tried on the tree database, and the ECO
+stage has not run. On the tree database of r05 the sign-off
+logic checks `crossings`, `equiv`, `structure` and `gatesim` pass, the last with every bench run on
+the synthesized and the tree netlist. The project's own checks run: the floorplan and scan check,
+the four-state reset simulation, the SLVT share, the clock report, and the scan shift through all
+eight chains (passes on the tree netlist of r05). Each is seen to fail on a bad input (the floorplan
+check also on r04's database, whose corner pins reached outside the die).
 
 Open work, with every miss in [signoff/pending](signoff/pending):
 
-- Acquire setup misses by 5.6 ps at placement (31 endpoints), inside the stage's 50 ps target but
-  not yet closed; registering the derotator, channel-estimate and AGC-window products before their
-  sums comes next. Hold is not repaired yet.
-- The design has 2.6 times the planned 50,000 cells (see the records of r01 and r02).
-- The designed clock tree (r04) meets 420 ps and 80 ps skew in acquire and track before repair,
-  on an M6 and M7 wire estimate that routing does not enforce yet; shift misses 350 ps (399 ps),
-  and after the tree setup is -35.5 ps and hold -67.6 ps with hold repair not converging. No
-  routing, GDS or full sign-off run yet, so IR drop, DRC, LVS, equivalence, crossings and
-  gate-level simulation are not measured.
-- `icefall_sync` is the only level, so its timing is flat; no hierarchy is involved.
-- RTL is not frozen yet.
+- Detailed routing of r05 did not finish in the session: from 34,087 markers after its first
+  iteration it reached 186 after 9, mostly Rect Only on M5 and M4, which point at fixed shapes
+  (the edge pins are the first suspect). It takes over three hours at this size.
+- No final database, GDS or full sign-off run yet, so timing on extracted parasitics, electrical
+  rules, IR drop, power, DRC and LVS are not measured, and the ECO stage has not run.
+- The sign-off `rtl` check fails on 2,133 registers of the tree netlist: Yosys's memory pass joins
+  neighbouring words of the unpacked arrays, so flops carry RTL names that mean other bits. A trial
+  synthesis with `memory -nowiden -nordff` ahead of `synth` passed all `rtl` items on a netlist
+  without layout (r05, section 3); adopting it reruns the whole flow.
+- The four-state reset simulation passes on the synthesized netlist but fails on the tree netlist
+  of r05 (31 of 36): `scan_out[6:0]` is unknown after reset, because seven chains end on flops
+  without a reset. Gating `scan_out` with `scan_mode` in the stitch stage is the planned fix.
+- Acquire setup at global route misses by 55.9 ps, in the `preamble_det` squares and the
+  `chan_est` products behind valid and select fan-outs; `clk_core` skew is 89 ps against 80 and
+  shift insertion delay 387 ps against 350.
+- The design has 2.6 times the planned 50,000 cells (records r01 and r02).
 - `make ci` took 45 minutes on a fresh clone with eight threads (commit 299cf37), against an aim of
-  20: detailed placement with timing repair takes 23 minutes and the early sign-off run 7.
-
+  20; the coverage run now adds about two minutes.
 
 ## Use
 
@@ -75,15 +92,21 @@ The test command, which `.ci/run` calls, is:
 
     make ci
 
-It runs the model tests, `signoff run signoff/icefall_sync.toml --only lock,design,bench,mutants`,
-the flow through global placement with its checks, `signoff run --early` on the placed database,
-the floorplan and scan check with its bad-input case, the four-state reset simulation on the
-synthesized netlist and the SLVT share on the placed netlist. `make place` runs the flow through
-detailed placement and `make reports` times it in every mode at both corners. `make cts` and
-`make clock-report` are the trial clock-tree stage and its insertion-delay and skew report, and
-`make check-scan-shift` shifts a pattern through every chain. There is no routing stage yet, so
-there is no `make signoff` target.
+It runs the model tests, `signoff run signoff/icefall_sync.toml --only lock,design,bench,mutants`
+and `--only coverage`, the flow through global placement with its checks, `signoff run --early` on
+the placed database, the floorplan and scan check with its bad-input case, the four-state reset
+simulation on the synthesized netlist and the SLVT share on the placed netlist.
+
+`make signoff` builds the level from a clean checkout to the GDS (`make place`, `cts`,
+`global-route`, `route`, `eco`, `finish` and `gds` are its stages), runs `signoff run
+signoff/icefall_sync.toml` in every mode and corner, and then the project's own checks on the final
+database: the floorplan and scan check with the placed utilization, the clock report with extracted
+parasitics, the SLVT share, the four-state reset simulation and the scan shift through every chain.
+`FINISH_IN=9_route.odb` finishes without the ECO stage. `make reports` times the placed database in
+every mode at both corners, and `make clock-report` reports insertion delay and skew per clock,
+mode and corner.
 
 Tools: the `signoff` command (the project's sign-off; only SIGNOFF PASS counts), Yosys with
-`read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout, GNU make, and Python 3 with NumPy and
-pytest. The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
+`read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout with its Python module (`PYTHON_EXE`),
+GNU make, and Python 3 with NumPy and pytest. The ASAP7 platform is read from
+`$FLOW_HOME/platforms/asap7`.
