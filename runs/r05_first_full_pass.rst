@@ -104,9 +104,11 @@ about 15 more of preparation, then its iterations, with a peak of 39.4 GB:
    ========= ============ ============= ==========================================================
 
 The Rect Only markers on M5 stayed near 200 from the first iteration on, while every other kind
-fell away, which points at fixed shapes rather than congestion. The signal pins of the north and
-south edges are on M5 and those of the east and west edges on M4, so the pin shapes are the first
-suspect; the router's marker file, written only at its end, would show it. The run had finished 9
+fell away, which points at fixed shapes rather than congestion. Two suspects stand out. The 189
+clock nets that drive no register are held to M6 and M7 and must drop through M5 and M4 by via
+stacks at 1,457 pins, close to the marker count. The signal pins of the north and south edges are
+on M5 and those of the east and west edges on M4. The router's marker file, written only at its
+end, would tell them apart. The run had finished 9
 iterations (186 markers) when the session closed, so this pass has no routed database, no ECO, no final
 database or GDS, and no sign-off run on a layout.
 

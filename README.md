@@ -69,7 +69,8 @@ Open work, with every miss in [signoff/pending](signoff/pending):
 
 - Detailed routing of r05 did not finish in the session: from 34,087 markers after its first
   iteration it reached 186 after 9, mostly Rect Only on M5 and M4, which point at fixed shapes
-  (the edge pins are the first suspect). It takes over three hours at this size.
+  (the via stacks of the clock nets held to M6 and M7, or the edge pins). It takes over three
+  hours at this size.
 - No final database, GDS or full sign-off run yet, so timing on extracted parasitics, electrical
   rules, IR drop, power, DRC and LVS are not measured, and the ECO stage has not run.
 - The sign-off `rtl` check fails on 2,133 registers of the tree netlist: Yosys's memory pass joins
