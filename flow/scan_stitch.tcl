@@ -158,7 +158,17 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set previous_domain $domain
   }
 
-  # The output port leaves its tie cell for the last flop's output
+  # The output port leaves its tie cell for the last flop's output, gated by
+  # scan_mode so that outside test a chain ending on a flop without reset
+  # shows no unknown
+  set gate [odb::dbInst_create $block [$db findMaster $scan_out_gate] "scan_out_gate_$chain"]
+  [$gate findITerm A] connect $net
+  [$gate findITerm B] connect [[$block findBTerm scan_mode] getNet]
+  set net [odb::dbNet_create $block "scan_out_gated_$chain"]
+  [$gate findITerm Y] connect $net
+  lassign [$previous getLocation] x y
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
   $scan_out disconnect
   $scan_out connect $net
 

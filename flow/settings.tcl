@@ -86,6 +86,7 @@ set routability_driven 0
 
 set scan_chains        8
 set lockup_cell        DLLx1_ASAP7_75t_L
+set scan_out_gate      AND2x2_ASAP7_75t_L
 set scan_enable_buffer BUFx4_ASAP7_75t_L
 set scan_enable_tile   32.4
 

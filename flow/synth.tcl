@@ -44,10 +44,28 @@ foreach pattern $dont_use {
 read_slang --ignore-assertions --top $::env(TOP) {*}$::env(RTL_FILES)
 hierarchy -check -top $::env(TOP)
 
+# =============================================================================
+# Arrays to flip-flops
+# =============================================================================
+
+# Unpacked arrays are mapped here, word by word. Synth's own memory step joins
+# neighbouring words into wide ones (entry_im[4:7] became entry_im[1]), so
+# flops kept RTL names that meant other bits and the netlist could not be
+# matched to the RTL. Registers also stay out of the read ports, where they
+# lose their names.
+yosys proc
+yosys memory -nowiden -nordff
+
+# The 5-bit index into timing_est's 17-entry delay line reads through a
+# 32-way mux whose upper inputs have no driver. They read X, as in the RTL.
+setundef -undriven -undef
+
 # The adder map is read in the fine step, so it goes with the second call.
 # Given to the first, it was ignored and adders took the default Brent-Kung.
 set adder_map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
-synth -top $::env(TOP) -flatten -run :fine
+# Without -nordff a register ahead of a table that synth makes a ROM moves
+# into its read port (despreader's rot_pos became chip_negative)
+synth -top $::env(TOP) -flatten -nordff -run :fine
 synth -top $::env(TOP) -run fine:check -noabc -extra-map $adder_map
 
 # =============================================================================

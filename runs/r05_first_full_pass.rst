@@ -17,8 +17,9 @@ pins of r04 reached outside the die.
   (``clk_core_t0``). Buffers now take a ``_buf`` suffix, and the tree stage stops on any clash.
 - Repair after the tree runs in five rounds of one mode at one corner (``flow/repair.tcl``). With
   both corners in one session, r04 showed hold misses of up to -67.6 ps at the ``rpt_data``
-  outputs that did not converge. Those misses came from the forwarded clock's fast-corner latency,
-  which took the slow corner's delay up to its source.
+  outputs that did not converge. With one corner loaded they are gone (round 2 below ends at
+  +9.5 ps), as expected where the forwarded clock's fast-corner latency takes the slow corner's
+  delay up to its source.
 - The FIFO and register crossings now carry their bounds in shift too
   (``flow/constraints/crossings.sdc``). Shift hold repair otherwise padded the FIFO word paths
   between ``clk_adc`` and ``clk_core`` past their 1 ns bound in acquire (-142 ps in a trial).
@@ -100,7 +101,7 @@ about 15 more of preparation, then its iterations, with a peak of 39.4 GB:
    1         3,194        1 h 17 min    eolKeepOut on M2, Recheck on M2 and M3, Rect Only on M5
    2         1,641        32 min        eolKeepOut and Recheck on M2, Rect Only on M5 (240)
    3         310          10 min        Rect Only on M5 (195) and M4 (54)
-   4 to 7    236 to 195   about 3 min   Rect Only on M5 (159) and M4 (30) in iteration 7
+   4 to 8    236 to 186   about 3 min   Rect Only on M5 (159) and M4 (30) in iteration 7
    ========= ============ ============= ==========================================================
 
 The Rect Only markers on M5 stayed near 200 from the first iteration on, while every other kind
@@ -108,8 +109,8 @@ fell away, which points at fixed shapes rather than congestion. Two suspects sta
 clock nets that drive no register are held to M6 and M7 and must drop through M5 and M4 by via
 stacks at 1,457 pins, close to the marker count. The signal pins of the north and south edges are
 on M5 and those of the east and west edges on M4. The router's marker file, written only at its
-end, would tell them apart. The run had finished 9
-iterations (186 markers) when the session closed, so this pass has no routed database, no ECO, no final
+end, would tell them apart. The run was stopped after 9
+iterations (186 markers), with far more to go than the session had left, so this pass has no routed database, no ECO, no final
 database or GDS, and no sign-off run on a layout.
 
 5. Project Checks
@@ -133,6 +134,7 @@ sdc) and ``signoff --only lock,design`` pass with the new constraints.
 - Acquire setup at global route (-55.9 ps) sits behind valid and select fan-outs of about 250 ps
   in ``preamble_det`` and ``chan_est``.
 - ``clk_core`` skew of 89 ps at SS against 80, and 387 ps of insertion delay in shift against 350.
-- The synthesis change for the ``rtl`` check, and ``scan_out`` gated by ``scan_mode`` for the
-  four-state reset check. Both rerun the flow.
+- The synthesis change for the ``rtl`` check and ``scan_out`` gated by ``scan_mode`` for the
+  four-state reset check were made after this run. The flow through placement passes its CI checks
+  with them; the tree, routing and both checks on a final netlist wait for the next run.
 - The ECO stage, the final database, the GDS and the sign-off run on them.

@@ -80,7 +80,7 @@ proc next_stage {net out_bterm} {
         set pin [[$iterm getMTerm] getName]
         set master [[$inst getMaster] getName]
         if {$pin eq "SI" || ($pin eq "D" && [string match DLL* $master])} { return [list $inst 0] }
-        if {[regexp {^(BUF|HB)} $master]} {
+        if {[regexp {^(BUF|HB)} $master] || [string match scan_out_gate_* [$inst getName]]} {
           lappend further [[$inst findITerm Y] getNet]
         }
       }

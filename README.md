@@ -22,7 +22,9 @@ a goal.
 
 The figures below come from the runs named in each row. Run r05
 ([runs/r05_first_full_pass.rst](runs/r05_first_full_pass.rst)) is the latest, on the RTL of commit
-4e0b768 and the flow of commit 22d85d1; r02 and r04 are earlier placements and trees. The bench,
+4e0b768 and the flow of commit 22d85d1; r02 and r04 are earlier placements and trees. Later
+commits change synthesis and the scan stitch, so the layout figures are not yet those of the
+current flow. The bench,
 mutant and coverage figures come from `signoff run` (CI and coverage runs on those commits).
 
 | Target | Specification | Measured | Run |
@@ -44,7 +46,7 @@ mutant and coverage figures come from `signoff run` (CI and coverage runs on tho
 | Mutants caught | 26 of 30, and 14 of 20 in control | passed | `signoff --only mutants` |
 | Coverage, lines and branches | 90% | passed | `signoff --only coverage` |
 | Global-route overflow | none | none (19.6% of resources) | r05 |
-| Detailed-route violations | none | 186 router markers after 9 iterations, mostly Rect Only on M5 and M4; routing did not finish in the session | r05 |
+| Detailed-route violations | none | 186 router markers after 9 iterations, mostly Rect Only on M5 and M4; routing stopped unfinished | r05 |
 | Static IR drop | 3% per rail | not measured: no final database | - |
 | Routing layers | signals M2 to M7, power M8 and M9 | held by the floorplan check | r05 |
 
@@ -67,19 +69,22 @@ check also on r04's database, whose corner pins reached outside the die).
 
 Open work, with every miss in [signoff/pending](signoff/pending):
 
-- Detailed routing of r05 did not finish in the session: from 34,087 markers after its first
+- Detailed routing of r05 was stopped unfinished: from 34,087 markers after its first
   iteration it reached 186 after 9, mostly Rect Only on M5 and M4, which point at fixed shapes
   (the via stacks of the clock nets held to M6 and M7, or the edge pins). It takes over three
   hours at this size.
 - No final database, GDS or full sign-off run yet, so timing on extracted parasitics, electrical
   rules, IR drop, power, DRC and LVS are not measured, and the ECO stage has not run.
-- The sign-off `rtl` check fails on 2,133 registers of the tree netlist: Yosys's memory pass joins
-  neighbouring words of the unpacked arrays, so flops carry RTL names that mean other bits. A trial
-  synthesis with `memory -nowiden -nordff` ahead of `synth` passed all `rtl` items on a netlist
-  without layout (r05, section 3); adopting it reruns the whole flow.
-- The four-state reset simulation passes on the synthesized netlist but fails on the tree netlist
-  of r05 (31 of 36): `scan_out[6:0]` is unknown after reset, because seven chains end on flops
-  without a reset. Gating `scan_out` with `scan_mode` in the stitch stage is the planned fix.
+- The sign-off `rtl` check failed on 2,133 registers of r05's tree netlist: Yosys's memory pass
+  joined neighbouring words of the unpacked arrays, so flops carried RTL names that meant other
+  bits. The four-state reset simulation failed 5 of 36 checks on the same netlist: `scan_out[6:0]`
+  was unknown after reset, because seven chains end on flops without a reset. Synthesis now maps the
+  arrays word by word (`memory -nowiden -nordff` ahead of `synth`, which passed all `rtl` items on a
+  netlist without layout), and the stitch gates each `scan_out` with `scan_mode`. Both came after
+  r05: with them the flow through placement and its CI checks pass (synthesis, placement, `make ci-
+  flow`, the floorplan and scan check, `signoff --early` on the stitched database, the four-state
+  reset simulation, 36 of 36, and the scan shift through all eight chains on the stitched netlist),
+  but the tree, routing and the two checks on a final netlist have not run yet.
 - Acquire setup at global route misses by 55.9 ps, in the `preamble_det` squares and the
   `chan_est` products behind valid and select fan-outs; `clk_core` skew is 89 ps against 80 and
   shift insertion delay 387 ps against 350.
