@@ -81,8 +81,8 @@ Open work, with every miss in [signoff/pending](signoff/pending):
   was unknown after reset, because seven chains end on flops without a reset. Synthesis now maps the
   arrays word by word (`memory -nowiden -nordff` ahead of `synth`, which passed all `rtl` items on a
   netlist without layout), and the stitch gates each `scan_out` with `scan_mode`. Both came after
-  r05: with them the flow through placement and its CI checks pass (synthesis, placement, `make ci-
-  flow`, the floorplan and scan check, `signoff --early` on the stitched database, the four-state
+  r05: with them the flow through placement and its CI checks pass (synthesis, placement, `make
+  ci-flow`, the floorplan and scan check, `signoff --early` on the stitched database, the four-state
   reset simulation, 36 of 36, and the scan shift through all eight chains on the stitched netlist),
   but the tree, routing and the two checks on a final netlist have not run yet.
 - Acquire setup at global route misses by 55.9 ps, in the `preamble_det` squares and the
