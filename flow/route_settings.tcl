@@ -2,15 +2,23 @@
 # route_settings.tcl : settings of routing and finishing
 # -----------------------------------------------------------------------------
 
-# Clock nets that drive no register take the upper two routing layers
-set trunk_min_layer    M6
+# Clock nets that drive no register take M4 to M7. Held to M6 and M7 (r05),
+# their via stacks down to the cells' pins left Rect Only markers on M4 to M7
+# that the detailed router did not clear in nine iterations; from M4 up the
+# router can step between layers instead of stacking.
+set trunk_min_layer    M4
 
 # Share of each layer's tracks that global routing leaves to the detailed
-# router, as the platform sets it
-set route_adjustment   {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+# router. The platform leaves 0.25 on every layer; r05 then used M2 to 42% and
+# M3 to 37% against 3% on M5, and most of the detailed router's 34,087 first
+# markers were on M2 (pin access beside the wires). More is kept free on M2
+# and M3 so that longer wires go up.
+set route_adjustment   {M2 0.5 M3 0.4 M4 0.25 M5 0.15 M6 0.15 M7 0.15}
 
 # Detailed routing
-set route_end_iteration 64
+# Detailed routing stops after this many iterations, clean or not; the
+# markers left are listed in the run's record (r05 ran nine in 3.5 hours).
+set route_end_iteration 20
 
 # Fill, after detailed routing: plain fillers only, since decap cells added
 # after routing can break spacing to the wires
