@@ -3,8 +3,9 @@
 # -----------------------------------------------------------------------------
 
 # Clock nets that drive no register take M4 to M7. Held to M6 and M7 (r05),
-# their via stacks down to the cells' pins left Rect Only markers on M4 to M7
-# that the detailed router did not clear in nine iterations; from M4 up the
+# they left Rect Only markers on M4 to M7 that the detailed router did not
+# clear in nine iterations; their via stacks down to the cells' pins are the
+# suspected cause (the edge pins on M4 and M5 the other). From M4 up the
 # router can step between layers instead of stacking.
 set trunk_min_layer    M4
 
