@@ -28,7 +28,7 @@ export TOP THREADS BUILD PLATFORM_DIR LIB_DIR MACROS ABC_DELAY_PS FLOW_HOME
 export RTL_FILES := $(RTL_FILES)
 
 .PHONY: all synth floorplan place reports ci-flow check-floorplan check-floorplan-bad signoff-early \
-        check-reset-x check-slvt check-scan-shift model-test function ci picture clean
+        check-reset-x check-slvt check-scan-shift model-test function ci ci-rtl ci-layout picture clean
 
 all: reports
 
@@ -129,34 +129,41 @@ ci-flow: $(BUILD)/5_scan_stitch.odb
 	  MODE=$$mode GRID=0 STAGE_ODB=$(BUILD)/5_scan_stitch.odb $(OPENROAD) -log $(BUILD)/logs/ci_$$mode.log flow/ci_checks.tcl || exit 1; \
 	done
 
-check-floorplan: $(BUILD)/6_placed.odb
-	python3 scripts/check_floorplan.py --odb $(BUILD)/6_placed.odb --floorplan-odb $(BUILD)/2_floorplan.odb \
-	  --settings flow/settings.tcl --chains $(BUILD)/scan_chains.json
+# The checks below read the placed database by default; CI reads the stitched
+# one (CHECK_STAGE=5_scan_stitch), which leaves out detailed placement.
+CHECK_STAGE ?= 6_placed
+# Global placement alone leaves cells in the macros' row halos, which the
+# legalizer clears: the stitched database's check leaves that item out.
+CHECK_FLAGS := $(if $(filter 5_scan_stitch,$(CHECK_STAGE)),--unlegalized,)
+
+check-floorplan: $(BUILD)/$(CHECK_STAGE).odb
+	python3 scripts/check_floorplan.py --odb $(BUILD)/$(CHECK_STAGE).odb --floorplan-odb $(BUILD)/2_floorplan.odb \
+	  --settings flow/settings.tcl --chains $(BUILD)/scan_chains.json $(CHECK_FLAGS)
 
 # A settings file with the macros turned and the mesh on M7 must be refused.
-check-floorplan-bad: $(BUILD)/6_placed.odb
-	! python3 scripts/check_floorplan.py --odb $(BUILD)/6_placed.odb --floorplan-odb $(BUILD)/2_floorplan.odb \
-	  --settings tests/cases/floorplan_bad_settings.tcl --chains $(BUILD)/scan_chains.json
+check-floorplan-bad: $(BUILD)/$(CHECK_STAGE).odb
+	! python3 scripts/check_floorplan.py --odb $(BUILD)/$(CHECK_STAGE).odb --floorplan-odb $(BUILD)/2_floorplan.odb \
+	  --settings tests/cases/floorplan_bad_settings.tcl --chains $(BUILD)/scan_chains.json $(CHECK_FLAGS)
 
-signoff-early: $(BUILD)/6_placed.odb
-	signoff run signoff/$(TOP).toml --early $(BUILD)/6_placed.odb --out build/signoff/early -j $(THREADS)
+signoff-early: $(BUILD)/$(CHECK_STAGE).odb
+	signoff run signoff/$(TOP).toml --early $(BUILD)/$(CHECK_STAGE).odb --out build/signoff/early -j $(THREADS)
 
 # Four-state reset simulation of the synthesized netlist, and its bad input
 check-reset-x: $(BUILD)/synth.v
 	scripts/reset_x.sh $(BUILD)/synth.v build/checks/reset_x
 	! scripts/reset_x.sh tests/cases/reset_x_bad.sv build/checks/reset_x_bad > /dev/null
 
-# SLVT share of the placed netlist, and its bad input
-check-slvt: $(BUILD)/6_placed.v
-	python3 scripts/slvt_share.py $(BUILD)/6_placed.v
+# SLVT share of the placed (or CHECK_STAGE's) netlist, and its bad input
+check-slvt: $(BUILD)/$(CHECK_STAGE).v
+	python3 scripts/slvt_share.py $(BUILD)/$(CHECK_STAGE).v
 	! python3 scripts/slvt_share.py tests/cases/slvt_bad.v > /dev/null
 
 # Scan shift through every chain of the placed netlist (about 8 minutes)
 check-scan-shift: $(BUILD)/6_placed.v
 	scripts/scan_shift.sh $(BUILD)/6_placed.v build/checks/scan_shift
 
-$(BUILD)/6_placed.v: $(BUILD)/6_placed.odb
-	$(OPENROAD) -log $(BUILD)/logs/6_write_netlist.log flow/write_netlist.tcl
+$(BUILD)/5_scan_stitch.v $(BUILD)/6_placed.v: $(BUILD)/%.v: $(BUILD)/%.odb
+	STAGE=$* $(OPENROAD) -log $(BUILD)/logs/$*_write_netlist.log flow/write_netlist.tcl
 
 # =============================================================================
 # Continuous integration
@@ -168,7 +175,21 @@ model-test:
 function:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants --out build/signoff/function -j $(THREADS)
 
-ci: model-test function check-coverage ci-flow place check-floorplan check-floorplan-bad signoff-early check-reset-x check-slvt
+# The RTL half (model, bench, mutants, coverage) and the layout half (flow to
+# the stitched database and its checks) run side by side; the RTL half uses
+# CI_RTL_THREADS of its own. Detailed placement and the later stages are left
+# to the flow's runs (make signoff), which take hours at this size.
+CI_RTL_THREADS ?= 4
+
+ci:
+	$(MAKE) --no-print-directory -j2 ci-rtl ci-layout
+
+ci-rtl:
+	$(MAKE) --no-print-directory model-test function check-coverage THREADS=$(CI_RTL_THREADS)
+
+ci-layout:
+	$(MAKE) --no-print-directory ci-flow check-floorplan check-floorplan-bad signoff-early check-reset-x check-slvt \
+	  CHECK_STAGE=5_scan_stitch
 
 clean:
 	rm -rf $(BUILD)

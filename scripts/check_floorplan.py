@@ -263,7 +263,7 @@ def check_outline(check, floorplan):
     return utilization
 
 
-def check_macros(check, placed, settings):
+def check_macros(check, placed, settings, legalized=True):
     core = numbers(placed["core"])
     macros = sorted(placed["macros"], key=lambda macro: macro[0])
     rings = [m for m in macros if m[1] == "fakeram7_256x32"]
@@ -296,6 +296,8 @@ def check_macros(check, placed, settings):
         box = numbers(macro[3])
         covered = any(b[0] < box[0] and b[1] <= box[1] and b[2] > box[2] and b[3] >= box[3] for b in soft)
         check.expect(covered, f"macro {macro[0]} has no halo blockage")
+        if not legalized:
+            continue
         keep_out = [box[0] - halo, box[1] - halo, box[2] + halo, box[3] + halo]
         inside = [c for c in placed["cells"] if numbers(c)[0] < keep_out[2] and numbers(c)[2] > keep_out[0]
                   and numbers(c)[1] < keep_out[3] and numbers(c)[3] > keep_out[1]]
@@ -384,6 +386,8 @@ def main():
     parser.add_argument("--floorplan-odb", required=True)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--chains")
+    parser.add_argument("--unlegalized", action="store_true",
+                        help="the database holds global placement only: cells in the macros' row halo are not judged")
     arguments = parser.parse_args()
 
     settings = read_settings(arguments.settings)
@@ -399,7 +403,7 @@ def main():
     check = Checker()
     check_settings(check, settings)
     utilization = check_outline(check, floorplan)
-    check_macros(check, placed, settings)
+    check_macros(check, placed, settings, legalized=not arguments.unlegalized)
     check_pins(check, placed)
     check_power(check, placed)
     lengths = check_chains(check, placed, report)
@@ -411,7 +415,10 @@ def main():
     if check.failures:
         print(f"FLOORPLAN CHECK FAIL: {len(check.failures)} of {len(check.failures) + check.passes}")
         return 1
-    print(f"FLOORPLAN CHECK PASS: {check.passes} checks")
+    if arguments.unlegalized:
+        print("NOTE cells inside the macros' row halo not judged: the database is not legalized")
+    print(f"FLOORPLAN CHECK PASS: {check.passes} checks"
+          + (" (row-halo keep-outs not judged)" if arguments.unlegalized else ""))
     return 0
 
 

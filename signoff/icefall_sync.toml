@@ -5,14 +5,16 @@
 include = "signoff/icefall_sync.limits.toml"
 design  = "design.json"
 
-# The final database by default; an earlier stage's with -D final=NAME
+# The final database of build/flow by default; an earlier stage's with
+# -D final=NAME, another build folder's with -D build=FOLDER
 [vars]
 final = "final"
+build = "build/flow"
 
 [files]
-synth = "build/flow/synth.v"
-odb   = "build/flow/$final.odb"
-gds   = "build/flow/$final.gds"
+synth = "$build/synth.v"
+odb   = "$build/$final.odb"
+gds   = "$build/$final.gds"
 
 # =============================================================================
 # Modes
