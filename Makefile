@@ -271,7 +271,7 @@ check-clock-report-bad: $(CLOCK_ODB)
 ROUTE_SETTINGS := flow/settings.tcl flow/route_settings.tcl
 GRT_KEY    := $(call content_key,global_route,$(REPAIR5_KEY) $(ROUTE_SETTINGS) flow/global_route.tcl,)
 DRT_KEY    := $(call content_key,detail_route,$(GRT_KEY) flow/detail_route.tcl,)
-ECO_KEY    := $(call content_key,eco,$(DRT_KEY) flow/eco.tcl,)
+ECO_KEY    := $(call content_key,eco,$(DRT_KEY) flow/eco.tcl flow/eco_settings.tcl,)
 FINISH_IN  ?= 10_eco.odb
 FINISH_KEY := $(call content_key,finish,$(ECO_KEY) flow/finish.tcl,$(FINISH_IN))
 GDS_KEY    := $(call content_key,gds,$(FINISH_KEY) flow/stream_gds.py,)

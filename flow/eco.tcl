@@ -4,6 +4,7 @@
 
 source flow/settings.tcl
 source flow/route_settings.tcl
+source flow/eco_settings.tcl
 set build $::env(BUILD)
 
 # Extraction drops the router's patches from the database in its session, so

@@ -24,10 +24,3 @@ set route_end_iteration 20
 # Fill, after detailed routing: plain fillers only, since decap cells added
 # after routing can break spacing to the wires
 set fill_cells         {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
-
-# ECO rounds on the routed database: mode, corners (slow+fast for both) and
-# what is repaired (setup, hold or setup+hold)
-set eco_rounds {
-  acquire slow+fast setup+hold
-}
-set eco_hold_margin 5
