@@ -5,7 +5,9 @@
 # Environment: CLOCK_ODB (a database with its tree), CLOCK_SPEF (optional,
 # its extracted parasitics), MODE, and the targets in
 # ps LATENCY_PS (every leaf), CORE_LATENCY_PS (clk_core leaves in acquire and
-# track) and SKEW_PS (per clock). A leaf's latency is
+# track) and SKEW_PS (per clock, in acquire and track: the specification
+# bounds skew in both rate modes; in shift it is printed, not judged). A
+# leaf's latency is
 # the midway of its early and late arrival, as for the port budgets; the mean
 # and the skew use it, and the maximum uses the late arrival. Exits 1 on a
 # miss or when a register that a clock can reach has no arrival at all.
@@ -178,12 +180,13 @@ foreach clock [lsort $clock_names] {
     set max  [tcl::mathfunc::max {*}$lates]
     set skew [expr {[tcl::mathfunc::max {*}$mids] - [tcl::mathfunc::min {*}$mids]}]
     set verdict ok
-    if {$max > $target || $skew > $skew_ps} {
+    set skew_target [expr {$mode in $rate_modes ? $skew_ps : "none"}]
+    if {$max > $target || ($mode in $rate_modes && $skew > $skew_ps)} {
       set verdict MISS
       set failed 1
     }
     puts [format "CLOCK %-7s %-8s %-4s leaves %5d  mean %5.1f  max %5.1f (target %s)  skew %5.1f (target %s)  %s" \
-      $mode $clock $corner $leaves $mean $max $target $skew $skew_ps $verdict]
+      $mode $clock $corner $leaves $mean $max $target $skew $skew_target $verdict]
   }
   if {$measured} continue
   if {$unreached} {

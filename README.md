@@ -98,10 +98,15 @@ The test command, which `.ci/run` calls, is:
 
     make ci
 
-It runs the model tests, `signoff run signoff/icefall_sync.toml --only lock,design,bench,mutants`
-and `--only coverage`, the flow through global placement with its checks, `signoff run --early` on
-the placed database, the floorplan and scan check with its bad-input case, the four-state reset
-simulation on the synthesized netlist and the SLVT share on the placed netlist.
+It runs two halves side by side. The RTL half runs the model tests, `signoff run
+signoff/icefall_sync.toml --only lock,design,bench,mutants` and `--only coverage` with four
+threads. The layout half runs the flow through synthesis, the floorplan, global placement and the
+scan stitch with its checks (`make ci-flow`), the floorplan and scan check on the stitched database
+with its bad-input case, `signoff run --early` on the stitched database, the four-state reset
+simulation on the synthesized netlist and the SLVT share on the stitched netlist. Detailed
+placement and the later stages are left to `make signoff`, which takes hours at this size; on the
+stitched database, which is not legalized, the floorplan check leaves out its row-halo item (cells
+inside the macros' keep-outs), which it judges on the placed and final databases.
 
 `make signoff` builds the level from a clean checkout to the GDS (`make place`, `cts`,
 `global-route`, `route`, `eco`, `finish` and `gds` are its stages), runs `signoff run
