@@ -314,6 +314,8 @@ $(BUILD)/final.gds: $(GDS_KEY) | $(BUILD)/final.odb
 
 PYTHON_EXE ?= python3
 SIGNOFF_OUT ?= build/signoff/$(TOP)
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from a whole run
+SIGNOFF_FLAGS ?=
 
 .PHONY: signoff own-checks check-final-floorplan check-final-clocks check-final-slvt check-final-reset-x \
         check-final-scan-shift check-coverage
@@ -323,7 +325,7 @@ SIGNOFF_OUT ?= build/signoff/$(TOP)
 # the target fails at the end if any failed.
 signoff: $(BUILD)/final.gds $(BUILD)/synth.v
 	status=0; \
-	signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT) -j $(THREADS) || status=1; \
+	signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	exit $$status
 
