@@ -325,7 +325,7 @@ SIGNOFF_FLAGS ?=
 # the target fails at the end if any failed.
 signoff: $(BUILD)/final.gds $(BUILD)/synth.v
 	status=0; \
-	signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/$(TOP).toml -D build=$(BUILD) --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	exit $$status
 
