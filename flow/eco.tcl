@@ -24,6 +24,10 @@ proc eco_session {log round} {
 # route, so the rounds are few.
 if {![info exists ::env(ECO_ROUND)]} {
   set input 9_route.odb
+  # Nets on a rule of double width (eco_spacing_only_rules) first take a
+  # rule of double spacing alone and are routed again
+  eco_session 10_eco_0_rules "rules $input 10_eco_0.odb - - -"
+  set input 10_eco_0.odb
   set index 0
   foreach {mode corner repair} $eco_rounds {
     incr index
@@ -39,7 +43,7 @@ if {![info exists ::env(ECO_ROUND)]} {
 lassign $::env(ECO_ROUND) step input output mode corner repair
 set repair [split $repair +]
 # load.tcl reads both corners when CORNER is empty
-if {$step eq "extract"} {
+if {$step in {extract rules}} {
   set ::env(CORNER) slow
 } elseif {$corner eq "slow+fast"} {
   set ::env(CORNER) ""
@@ -51,6 +55,55 @@ source flow/load.tcl
 read_db $build/$input
 set_wire_models
 set block [ord::get_db_block]
+
+# =============================================================================
+# Rules
+# =============================================================================
+
+# A wire of twice the minimum width is no width of the layers' width tables,
+# and where it meets a via of the default width the merged shape is not a
+# rectangle: r06 ended detailed routing with Rect Only markers on the trunk
+# nets alone. Those nets take a rule of double spacing only, lose their
+# wires, and are routed again along their guides.
+proc wider_than_default {rule} {
+  foreach layer [[[ord::get_db] getTech] getLayers] {
+    if {[$layer getType] ne "ROUTING"} continue
+    set layer_rule [$rule getLayerRule $layer]
+    if {$layer_rule ne "NULL" && [$layer_rule getWidth] > [$layer getWidth]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+if {$step eq "rules"} {
+  set moved {}
+  foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule eq "NULL" || [$rule getName] ni $eco_spacing_only_rules || ![wider_than_default $rule]} continue
+    set spacing_rule [$rule getName]_spacing
+    if {[$block findNonDefaultRule $spacing_rule] eq "NULL"} {
+      create_ndr -name $spacing_rule -spacing *2
+    }
+    assign_ndr -ndr $spacing_rule -net [$net getName]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    lappend moved [$net getName]
+  }
+  puts "ECO rules: [llength $moved] nets moved to a rule of double spacing: $moved"
+  if {![llength $moved]} {
+    file copy -force $build/$input $build/$output
+    exit
+  }
+  set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $trunk_min_layer-$max_routing_layer
+  detailed_route -droute_end_iter $route_end_iteration -verbose 1 \
+    -output_drc $build/reports/10_eco_drc_[file rootname $output].rpt
+  global_connect
+  write_db $build/$output
+  exit
+}
 
 # =============================================================================
 # Extraction

@@ -15,3 +15,8 @@ set eco_rounds {
 
 # Hold margin of the ECO's hold repair, in ps
 set eco_hold_margin 5
+
+# Non-default rules whose nets, where the rule is wider than a layer's
+# default, are moved to a rule of the same name with _spacing appended
+# (double spacing, default width) and routed again
+set eco_spacing_only_rules {clock_trunk}

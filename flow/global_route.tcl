@@ -23,8 +23,11 @@ foreach file $mode_sdc(acquire) {
 # wire estimate assumed. Leaf nets follow the signal range.
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $trunk_min_layer-$max_routing_layer
 
-# The trunk and the H-tree run at twice the width and spacing
-create_ndr -name clock_trunk -width *2 -spacing *2
+# The trunk and the H-tree run at twice the spacing. At twice the width too
+# (r05, r06) they kept Rect Only markers to the router's last iteration: that
+# width is in no layer's width table, and its joins with default vias are no
+# rectangles.
+create_ndr -name clock_trunk -spacing *2
 set trunk_nets 0
 foreach net [[ord::get_db_block] getNets] {
   if {[string match clk_core_trunk_* [$net getName]]} {
