@@ -188,7 +188,7 @@ proc edge_region {edge} {
 set west_pins  [get_ports {clk_adc adc_rst_n adc_data* adc_valid}]
 set north_pins [get_ports {pclk presetn paddr* psel penable pwrite pwdata* prdata* pready pslverr}]
 set east_pins  [get_ports {sym_clk sym_data* sym_valid sym_ready sym_end rpt_data* rpt_valid}]
-set south_pins [get_ports {scan_clk scan_en scan_mode scan_in* scan_out*}]
+set south_pins [get_ports {scan_en scan_mode scan_in* scan_out*}]
 
 set_io_pin_constraint -pin_names $west_pins  -region [edge_region west]
 set_io_pin_constraint -pin_names $north_pins -region [edge_region north]
@@ -204,6 +204,14 @@ place_pin -pin_name clk_fast -layer $pin_layer_north_south -location [list $corn
   -pin_size [list 0.024 $pin_length]
 place_pin -pin_name rst_n    -layer $pin_layer_east_west   -location [list [expr {$pin_length / 2}] [expr {$core_bottom + 1.0}]] \
   -pin_size [list $pin_length 0.024]
+
+# scan_clk feeds the same clock control in shift: at the west end of the
+# scan pins' share of the south edge, on an M5 track. Placed by the other
+# scan pins (r06, x = 71.3 um), it came 62 um from the clock control and
+# shift's core insertion delay reached 391 ps against 350.
+set scan_clk_x [expr {ceil([lindex $pin_region(south) 0] * $die_width / $pin_track_ns) * $pin_track_ns}]
+place_pin -pin_name scan_clk -layer $pin_layer_north_south -location [list $scan_clk_x [expr {$pin_length / 2}]] \
+  -pin_size [list 0.024 $pin_length]
 
 place_pins -hor_layers $pin_layer_east_west -ver_layers $pin_layer_north_south -min_distance 0.288
 
