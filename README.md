@@ -20,35 +20,36 @@ a goal.
 
 ## Targets
 
-The figures below come from the runs named in each row. Run r05
-([runs/r05_first_full_pass.rst](runs/r05_first_full_pass.rst)) is the latest, on the RTL of commit
-4e0b768 and the flow of commit 22d85d1; r02 and r04 are earlier placements and trees. Later
-commits change synthesis and the scan stitch, so the layout figures are not yet those of the
-current flow. The bench,
-mutant and coverage figures come from `signoff run` (CI and coverage runs on those commits).
+The figures below come from the runs named in each row. Run r06
+([runs/r06_routed_pass.rst](runs/r06_routed_pass.rst)) is the latest: the RTL of commit 4e0b768,
+synthesis and placement by the flow of commit a7ec54d, the tree and routing with the routing
+settings of commit e89b5f0. Later commits change the trunk's routing rule, the ECO stage, the
+`scan_clk` pin and CI, so a clean build differs from r06 from the floorplan on. r05 and earlier
+runs are in `runs/`. The bench, mutant and coverage figures come from `signoff run` (CI and
+coverage runs on those commits).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup, acquire, SS | 0 ps at sign-off | -55.9 ps (TNS -0.54 ns, 89 endpoints) at global route after its repair; +0.1 ps after the tree's repair rounds | r05 |
+| Setup, acquire, SS | 0 ps at sign-off | -22.0 ps (TNS -0.26 ns, 74 endpoints) at global route after its repair (router estimate); +0.1 ps after the tree's repair rounds; no extracted timing yet | r06 |
 | Setup, track, SS | 0 ps | +252.6 ps at placement | r05 |
-| Setup, shift, SS | 0 ps | +275.2 ps after the tree's repair rounds | r05 |
-| Hold | 0 ps at SS and FF | +9.5 ps acquire FF, +10.0 ps shift FF, +23.5 ps at SS after the tree's repair rounds; -8.3 ps at SS after the global-route repair | r05 |
-| Insertion delay | 350 ps; 420 ps for `clk_core` leaves | `clk_core` max 353.9 ps in acquire, 377.9 ps in track, 387.3 ps in shift (SS, placement estimate) | r05 |
-| Skew per domain | 80 ps | `clk_core` 88.8 ps in acquire and track, 90.2 ps in shift (SS); 57.1 ps at FF | r05 |
-| SLVT share | at most 32% of cells | 0.9% (1,095 cells) placed | r05 |
-| Utilization at floorplan | 53% | 53.0% (58.9% placed) | r05 |
-| Outline | 3:2 | core 243.81 x 162.54 um, die 248.13 x 166.86 um | r05 |
-| Placed cells | about 50,000 | 128,010 (plus taps) | r05 |
+| Setup, shift, SS | 0 ps | +272.1 ps after the tree's repair rounds | r06 |
+| Hold | 0 ps at SS and FF | +8.9 ps acquire FF, +10.0 ps shift FF, +14.7 ps acquire SS after the tree's repair rounds; +1.8 ps at SS at global route after its repair | r06 |
+| Insertion delay | 350 ps; 420 ps for `clk_core` leaves in acquire and track | `clk_core` max 352.0 ps in acquire, 376.0 ps in track, 391.3 ps in shift against 350 (SS, placement estimate); every other clock under 350 | r06 |
+| Skew per domain, rate modes | 80 ps | `clk_core` 77.3 ps in acquire and track at SS, 52.4 ps at FF (shift, which has no skew target: 83.3 ps) | r06 |
+| SLVT share | at most 32% of cells | 0.7% (871 cells) placed | r06 |
+| Utilization at floorplan | 53% | 53.0% (58.8% placed) | r06 |
+| Outline | 3:2 | core 243.81 x 162.54 um, die 248.13 x 166.86 um | r06 |
+| Placed cells | about 50,000 | 128,331 (taps aside) | r06 |
 | `CHEST_TAPS` | 48 to 80, nearest 50,000 cells | 48 | r01, r02 |
 | Track cycles per 1,000 groups | at most 1,000 | 1,000 | bench `test=workload` |
 | FIFO overflows | 0 | 0 | bench `test=workload` |
 | Rate switch | within 16 `clk_fast` cycles | longest `sym_clk` interval 8 ns to track, 4 ns back (clock stopped 7.5 and 3.5 ns); passes on the synthesized and the tree netlist in gate-level simulation | bench `test=rate_switch`, r05 |
 | Mutants caught | 26 of 30, and 14 of 20 in control | passed | `signoff --only mutants` |
 | Coverage, lines and branches | 90% | passed | `signoff --only coverage` |
-| Global-route overflow | none | none (19.6% of resources) | r05 |
-| Detailed-route violations | none | 186 router markers after 9 iterations, mostly Rect Only on M5 and M4; routing stopped unfinished | r05 |
+| Global-route overflow | none | none (20.3% of resources) | r06 |
+| Detailed-route violations | none | 30 router markers after 11 of its 20 iterations, all Rect Only on the trunk nets; the router was still running at this commit | r06 |
 | Static IR drop | 3% per rail | not measured: no final database | - |
-| Routing layers | signals M2 to M7, power M8 and M9 | held by the floorplan check | r05 |
+| Routing layers | signals M2 to M7, power M8 and M9 | held by the floorplan check | r06 |
 
 `icefall_sync` is the only level, so its timing is flat.
 
@@ -57,40 +58,36 @@ mutant and coverage figures come from `signoff run` (CI and coverage runs on tho
 Closed work: the specification, interface and review table, the bit-exact reference model with its
 generated cases, the full RTL (frozen), the self-checking testbench (twelve runs), the constraints
 for the three modes, and the flow in make stages from synthesis through scan, placement, the
-designed clock tree, repair rounds and global routing, all run in r05. The later stages are written
-and `make signoff` runs them all, but of them only detailed routing has run on this design (not to
-its end); the fill, final database and GDS stages were tried on the tree database, and the ECO
-stage has not run. On the tree database of r05 the sign-off
-logic checks `crossings`, `equiv`, `structure` and `gatesim` pass, the last with every bench run on
-the synthesized and the tree netlist. The project's own checks run: the floorplan and scan check,
-the four-state reset simulation, the SLVT share, the clock report, and the scan shift through all
-eight chains (passes on the tree netlist of r05). Each is seen to fail on a bad input (the floorplan
-check also on r04's database, whose corner pins reached outside the die).
+designed clock tree, repair rounds, global and detailed routing, all run in r06. On the tree
+database of r06 the sign-off logic checks `rtl`, `equiv`, `structure` and `crossings` pass; on that
+of r05, `gatesim` passed with every bench run on the synthesized and the tree netlist. The
+project's own checks run: the floorplan and scan check, the four-state reset simulation, the SLVT
+share, the clock report, and the scan shift through all eight chains. Each is seen to fail on a bad
+input (the floorplan check also on r04's database, whose corner pins reached outside the die).
 
 Open work, with every miss in [signoff/pending](signoff/pending):
 
-- Detailed routing of r05 was stopped unfinished: from 34,087 markers after its first
-  iteration it reached 186 after 9, mostly Rect Only on M5 and M4, which point at fixed shapes
-  (the via stacks of the clock nets held to M6 and M7, or the edge pins). It takes over three
-  hours at this size.
-- No final database, GDS or full sign-off run yet, so timing on extracted parasitics, electrical
-  rules, IR drop, power, DRC and LVS are not measured, and the ECO stage has not run.
-- The sign-off `rtl` check failed on 2,133 registers of r05's tree netlist: Yosys's memory pass
-  joined neighbouring words of the unpacked arrays, so flops carried RTL names that meant other
-  bits. The four-state reset simulation failed 5 of 36 checks on the same netlist: `scan_out[6:0]`
-  was unknown after reset, because seven chains end on flops without a reset. Synthesis now maps the
-  arrays word by word (`memory -nowiden -nordff` ahead of `synth`, which passed all `rtl` items on a
-  netlist without layout), and the stitch gates each `scan_out` with `scan_mode`. Both came after
-  r05: with them the flow through placement and its CI checks pass (synthesis, placement, `make
-  ci-flow`, the floorplan and scan check, `signoff --early` on the stitched database, the four-state
-  reset simulation, 36 of 36, and the scan shift through all eight chains on the stitched netlist),
-  but the tree, routing and the two checks on a final netlist have not run yet.
-- Acquire setup at global route misses by 55.9 ps, in the `preamble_det` squares and the
-  `chan_est` products behind valid and select fan-outs; `clk_core` skew is 89 ps against 80 and
-  shift insertion delay 387 ps against 350.
+- Detailed routing of r06 had 30 markers after 11 of its 20 iterations, all Rect Only on the seven trunk nets, whose rule
+  doubled the width as well as the spacing (a width in no layer's width table). Global routing now
+  gives the trunk double spacing only, and the ECO stage begins by moving those nets to such a rule
+  and routing them again; neither has run on a routed database. Detailed routing takes about four hours at this size with
+  eight threads.
+- No whole sign-off run on a final database yet, so timing on extracted parasitics, electrical
+  rules, IR drop, power, DRC and LVS are not measured. The ECO stage, whose first step now moves
+  the trunk nets to a rule of double spacing only and routes them again, has not run; the fill,
+  final database and GDS stages ran only on the tree database of r05.
+- Acquire setup at global route misses by 22.0 ps (74 endpoints) in the `preamble_det` squares,
+  the `chan_est` products, the derotator and the chip replicas.
+- Shift insertion delay of `clk_core` is 391 ps against 350 at SS. `scan_clk` stood 62 um from the
+  clock control; the floorplan now puts it beside the corner, not yet run through a tree.
+- The four-state reset simulation and the scan shift have run on stitched netlists with the
+  `scan_out` gate (36 of 36; all eight chains), not yet on a final netlist.
 - The design has 2.6 times the planned 50,000 cells (records r01 and r02).
-- `make ci` took 45 minutes on a fresh clone with eight threads (commit 299cf37), against an aim of
-  20; the coverage run now adds about two minutes.
+- `make ci` now runs an RTL half and a layout half side by side and leaves out detailed
+  placement. On fresh clones with four threads a half, beside a detailed route, the RTL half took
+  11 min 23 s and the layout half 28 min 50 s (commit 44bc40d); a run of both together on commit 88e998a passed every step it reached
+  and was stopped at the early sign-off run by a memory guard beside the detailed route. Against an aim of 20
+  minutes; the last landed CI (the old `make ci`) took 58 minutes.
 
 ## Use
 
