@@ -11,7 +11,7 @@ or detailed routing, so the stage keys were renewed by hand for this build rathe
 again).
 
 1. Changes Since r05
-===================
+====================
 
 - Synthesis maps unpacked arrays word by word (``memory -nowiden -nordff`` ahead of ``synth``), and
   the stitch gates each ``scan_out`` with ``scan_mode`` (both after r05; see the r05 record).
@@ -99,10 +99,13 @@ preparation, then:
    6, 7      46, 46       5 min each    Rect Only on M4 (21) and M5 (18), M2 and M3 (3 each)
    8         33           17 min        Rect Only
    9, 10     30, 30       5 min each    Rect Only, all on the trunk nets
+   11 to 15  27 each      4 to 12 min   Rect Only, all on the trunk nets
+   16, 17    52, 39       2, 4 min      Rect Only, all on the trunk nets
+   18, 19    33, 33       4, 5 min      Rect Only on five of the trunk nets
    ========= ============ ============= ==========================================================
 
-Memory peaked at 41.6 GB in iteration 6. The router's limit is 20 iterations; it was still running
-at this commit, with 30 markers after iteration 10, all on the trunk nets.
+Memory peaked at 41.6 GB in iteration 6. The router stopped at its limit of 20 iterations
+with 33 markers, all Rect Only on the trunk nets, after 4 hours 41 minutes in all.
 
 Against r05, Rect Only is gone from M6 and M7 and the first iteration has 13% fewer markers. The
 marker file after iteration 1 names the source of every Rect Only marker: all 157 lie on the seven

@@ -21,7 +21,7 @@ Area is the core outline. A dash marks a figure that the stage does not produce.
    r05   4e0b768    droute    -        -         -        -         186   -            243.8 x 162.5
    r06   4e0b768    tree      +0.1     0         +8.9     -         -     128,331      243.8 x 162.5
    r06   4e0b768    groute    -22.0    -0.26     +1.8     0         -     -            243.8 x 162.5
-   r06   4e0b768    droute    -        -         -        -         30    -            243.8 x 162.5
+   r06   4e0b768    droute    -        -         -        -         33    -            243.8 x 162.5
    ===== ========== ========= ======== ========= ======== ========= ===== ============ ==================
 
 Commit is that of the RTL. r03 stopped after the clock tree, before repair, with both corners in
@@ -29,7 +29,7 @@ one session; r04 is the designed tree with repair after it. r05's tree row is af
 rounds of one corner each (hold at FF), and its global-route row uses the router's estimate at SS,
 hold included. Its detailed-route row gives the router's markers after 9 iterations, unfinished.
 r06 follows the same pattern, with the cells of its placed database in the tree row; its
-detailed-route row gives the markers after 11 of its 20 iterations (all on the trunk nets). The
+detailed-route row gives the markers after its 20 iterations (all on the trunk nets). The
 records are the files named after each run in this folder.
 
 The worst setup and hold of each mode at both corners are given below, in ps, with utilization

@@ -7,7 +7,7 @@ the channel and the symbol timing, and despreads the header and data into 8-bit 
 symbols on a valid/ready stream. It is one flat block, `icefall_sync`, in ASAP7 at a 1.0 GHz core
 clock (SS, 0.63 V, 100 C), with three modes: `acquire`, `track` and `shift`.
 
-![Clock-tree database of run r05, with the placement density](runs/layout.png)
+![Routed database of run r06 after detailed routing, before fill (flow/layout_picture.tcl)](runs/layout.png)
 
 The design is **not signed off**. The specification is [doc/plan.rst](doc/plan.rst), the ports and
 registers are in [doc/interface.rst](doc/interface.rst) and the review table is
@@ -47,7 +47,7 @@ coverage runs on those commits).
 | Mutants caught | 26 of 30, and 14 of 20 in control | passed | `signoff --only mutants` |
 | Coverage, lines and branches | 90% | passed | `signoff --only coverage` |
 | Global-route overflow | none | none (20.3% of resources) | r06 |
-| Detailed-route violations | none | 30 router markers after 11 of its 20 iterations, all Rect Only on the trunk nets; the router was still running at this commit | r06 |
+| Detailed-route violations | none | 33 router markers after its 20 iterations, all Rect Only on the trunk nets | r06 |
 | Static IR drop | 3% per rail | not measured: no final database | - |
 | Routing layers | signals M2 to M7, power M8 and M9 | held by the floorplan check | r06 |
 
@@ -67,7 +67,7 @@ input (the floorplan check also on r04's database, whose corner pins reached out
 
 Open work, with every miss in [signoff/pending](signoff/pending):
 
-- Detailed routing of r06 had 30 markers after 11 of its 20 iterations, all Rect Only on the seven trunk nets, whose rule
+- Detailed routing of r06 ended after its 20 iterations with 33 markers, all Rect Only on the seven trunk nets, whose rule
   doubled the width as well as the spacing (a width in no layer's width table). Global routing now
   gives the trunk double spacing only, and the ECO stage begins by moving those nets to such a rule
   and routing them again; neither has run on a routed database. Detailed routing takes about four hours at this size with
