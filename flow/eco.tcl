@@ -22,12 +22,48 @@ proc eco_session {log round} {
 # Each round of eco_rounds extracts, then repairs where its mode misses. A
 # round without a miss changes nothing. Every repair pays for a detailed
 # route, so the rounds are few.
+# The router of an ECO computes pin access afresh, and where a routed net's
+# wire meets a pin at a point that is no longer among the pin's access points
+# it stops with DRT-1231, on a net that the ECO did not touch. Such a net
+# loses its wire too (its pins are listed in REROUTE_FILE) and the session
+# runs again, up to eco_access_retries times.
+proc rules_session {input output} {
+  set reroute_file $::build/[file rootname $output]_reroute.txt
+  set pins {}
+  for {set attempt 1} {$attempt <= $::eco_access_retries} {incr attempt} {
+    set fh [open $reroute_file w]
+    puts $fh [join $pins \n]
+    close $fh
+    set ::env(REROUTE_FILE) $reroute_file
+    set log 10_eco_0_rules_$attempt
+    if {![catch {eco_session $log "rules $input $output - - -"}]} {
+      return
+    }
+    set fh [open $::build/logs/$log.log]
+    set text [read $fh]
+    close $fh
+    set new [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
+    if {![llength $new]} {
+      error "ECO rules: session $attempt failed for another reason than DRT-1231 (logs/$log.log)"
+    }
+    foreach {line pin} $new {
+      lappend pins $pin
+    }
+    puts "ECO rules: session $attempt stopped at DRT-1231 on [join [lmap {line pin} $new {set pin}]]; routing those nets again too"
+  }
+  error "ECO rules: DRT-1231 after $::eco_access_retries sessions (pins: $pins)"
+}
+
 if {![info exists ::env(ECO_ROUND)]} {
   set input 9_route.odb
   # Nets on a rule of double width (eco_spacing_only_rules) first take a
   # rule of double spacing alone and are routed again
-  eco_session 10_eco_0_rules "rules $input 10_eco_0.odb - - -"
+  rules_session $input 10_eco_0.odb
   set input 10_eco_0.odb
+  # ECO_RULES_ONLY=1 stops after the rule step
+  if {[info exists ::env(ECO_RULES_ONLY)] && $::env(ECO_RULES_ONLY)} {
+    exit
+  }
   set index 0
   foreach {mode corner repair} $eco_rounds {
     incr index
@@ -93,7 +129,28 @@ if {$step eq "rules"} {
     lappend moved [$net getName]
   }
   puts "ECO rules: [llength $moved] nets moved to a rule of double spacing: $moved"
-  if {![llength $moved]} {
+  # Nets whose pins the router found without access at an earlier attempt
+  set rerouted {}
+  if {[info exists ::env(REROUTE_FILE)] && [file exists $::env(REROUTE_FILE)]} {
+    set fh [open $::env(REROUTE_FILE)]
+    set pins [split [string trim [read $fh]] \n]
+    close $fh
+    foreach pin $pins {
+      if {$pin eq ""} continue
+      set iterm [$block findITerm $pin]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "ECO rules: pin $pin of the reroute list is not in the database"
+      }
+      set net [$iterm getNet]
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      lappend rerouted [$net getName]
+    }
+    puts "ECO rules: [llength $rerouted] nets routed again for pin access: $rerouted"
+  }
+  if {![llength $moved] && ![llength $rerouted]} {
     file copy -force $build/$input $build/$output
     exit
   }

@@ -20,3 +20,7 @@ set eco_hold_margin 5
 # default, are moved to a rule of the same name with _spacing appended
 # (double spacing, default width) and routed again
 set eco_spacing_only_rules {clock_trunk}
+
+# Sessions of the rule step: each one that stops at DRT-1231 (a pin without
+# access point on a routed net) routes that net again in the next
+set eco_access_retries 4
