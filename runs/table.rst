@@ -22,6 +22,7 @@ Area is the core outline. A dash marks a figure that the stage does not produce.
    r06   4e0b768    tree      +0.1     0         +8.9     -         -     128,331      243.8 x 162.5
    r06   4e0b768    groute    -22.0    -0.26     +1.8     0         -     -            243.8 x 162.5
    r06   4e0b768    droute    -        -         -        -         33    -            243.8 x 162.5
+   r07   4e0b768    tree      0.0      0         +8.8     -         -     128,288      243.8 x 162.5
    ===== ========== ========= ======== ========= ======== ========= ===== ============ ==================
 
 Commit is that of the RTL. r03 stopped after the clock tree, before repair, with both corners in
@@ -51,3 +52,6 @@ utilization was measured on a repeat of r01 with the same RTL and flow.
    r05   track   +252.6     -6.8      +340.7     -13.8
    r05   shift   +280.1     -24.1     +617.4     -21.9
    ===== ======= ========== ========= ========== ========= ============ ==============
+
+r07 is a clean build of the flow of commit ecd01fe to the repaired tree, with ``scan_clk`` beside
+the clock control; its global route was stopped during its repair.

@@ -34,8 +34,8 @@ coverage runs on those commits).
 | Setup, track, SS | 0 ps | +252.6 ps at placement | r05 |
 | Setup, shift, SS | 0 ps | +272.1 ps after the tree's repair rounds | r06 |
 | Hold | 0 ps at SS and FF | +8.9 ps acquire FF, +10.0 ps shift FF, +14.7 ps acquire SS after the tree's repair rounds; +1.8 ps at SS at global route after its repair | r06 |
-| Insertion delay | 350 ps; 420 ps for `clk_core` leaves in acquire and track | `clk_core` max 352.0 ps in acquire, 376.0 ps in track, 391.3 ps in shift against 350 (SS, placement estimate); every other clock under 350 | r06 |
-| Skew per domain, rate modes | 80 ps | `clk_core` 77.3 ps in acquire and track at SS, 52.4 ps at FF (shift, which has no skew target: 83.3 ps) | r06 |
+| Insertion delay | 350 ps; 420 ps for `clk_core` leaves in acquire and track | `clk_core` max 352.3 ps in acquire, 376.3 ps in track, 355.0 ps in shift against 350 (SS, placement estimate, new `scan_clk` pin; r06: 391.3 ps in shift); every other clock under 350 | r07 |
+| Skew per domain, rate modes | 80 ps | `clk_core` 54.2 ps in acquire and track at SS, 39.0 ps at FF | r07 |
 | SLVT share | at most 32% of cells | 0.7% (871 cells) placed | r06 |
 | Utilization at floorplan | 53% | 53.0% (58.8% placed) | r06 |
 | Outline | 3:2 | core 243.81 x 162.54 um, die 248.13 x 166.86 um | r06 |
@@ -78,16 +78,14 @@ Open work, with every miss in [signoff/pending](signoff/pending):
   final database and GDS stages ran only on the tree database of r05.
 - Acquire setup at global route misses by 22.0 ps (74 endpoints) in the `preamble_det` squares,
   the `chan_est` products, the derotator and the chip replicas.
-- Shift insertion delay of `clk_core` is 391 ps against 350 at SS. `scan_clk` stood 62 um from the
-  clock control; the floorplan now puts it beside the corner, not yet run through a tree.
+- Shift insertion delay of `clk_core` is 355.0 ps against 350 at SS in r07, which put `scan_clk`
+  beside the clock control (391.3 ps in r06, whose pin stood 62 um away); the scan gate and the
+  trunk are where the last 5 ps are to be found ([runs/r07_pin_move.rst](runs/r07_pin_move.rst)).
 - The four-state reset simulation and the scan shift have run on stitched netlists with the
   `scan_out` gate (36 of 36; all eight chains), not yet on a final netlist.
 - The design has 2.6 times the planned 50,000 cells (records r01 and r02).
-- `make ci` now runs an RTL half and a layout half side by side and leaves out detailed
-  placement. On fresh clones with four threads a half, beside a detailed route, the RTL half took
-  11 min 23 s and the layout half 28 min 50 s (commit 44bc40d); a run of both together on commit 88e998a passed every step it reached
-  and was stopped at the early sign-off run by a memory guard beside the detailed route. Against an aim of 20
-  minutes; the last landed CI (the old `make ci`) took 58 minutes.
+- `make ci` runs an RTL half and a layout half side by side and leaves out detailed placement.
+  The landed CI of commit ecd01fe passed in 1,070 s (17.8 minutes), inside the aim of 20.
 
 ## Use
 
