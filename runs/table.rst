@@ -30,8 +30,10 @@ one session; r04 is the designed tree with repair after it. r05's tree row is af
 rounds of one corner each (hold at FF), and its global-route row uses the router's estimate at SS,
 hold included. Its detailed-route row gives the router's markers after 9 iterations, unfinished.
 r06 follows the same pattern, with the cells of its placed database in the tree row; its
-detailed-route row gives the markers after its 20 iterations (all on the trunk nets). The
-records are the files named after each run in this folder.
+detailed-route row gives the markers after its 20 iterations (all on the trunk nets). r07 is a
+clean build of the flow of commit ecd01fe to the repaired tree, with ``scan_clk`` beside the clock
+control; its global route was stopped during its repair. The records are the files named after
+each run in this folder.
 
 The worst setup and hold of each mode at both corners are given below, in ps, with utilization
 (cells, taps and macros over the core) at floorplan and after placement repair. The r01 placed
@@ -52,6 +54,3 @@ utilization was measured on a repeat of r01 with the same RTL and flow.
    r05   track   +252.6     -6.8      +340.7     -13.8
    r05   shift   +280.1     -24.1     +617.4     -21.9
    ===== ======= ========== ========= ========== ========= ============ ==============
-
-r07 is a clean build of the flow of commit ecd01fe to the repaired tree, with ``scan_clk`` beside
-the clock control; its global route was stopped during its repair.
