@@ -32,7 +32,14 @@ set_dont_use $crowded_cells
 # them by location first, which is far quicker than repairing their slew
 # whole.
 set_max_fanout $max_fanout [current_design]
+# Functional modes hold scan_en and scan_mode by case analysis, and the timer
+# gives a constant net no slew, so repair would leave their nets as they are:
+# in r06 a tile buffer of scan_en drove 954 pins, and sign-off read 13.8 ns
+# of slew at the scan flops and 1.4 ns of setup miss in shift. Their case
+# analysis is lifted for electrical repair alone.
+unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_tie_fanout TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout TIEHIx1_ASAP7_75t_L/H
 
