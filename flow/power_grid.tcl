@@ -36,7 +36,7 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
 # Cut pitches keep the via arrays above M5 inside the deck's spacing
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $cut_pitch_m5_m8
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $cut_pitch_m5_m8 -max_rows $via_rows_m5_m8
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
 
 # =============================================================================
@@ -50,6 +50,6 @@ define_pdn_grid -name macros -voltage_domains CORE -macro -default -halo {1.0 1.
 add_pdn_stripe -grid macros -layer M5 -width $macro_strap_width -pitch $macro_strap_pitch \
   -spacing [expr {$macro_strap_pitch / 2 - $macro_strap_width}] -offset 1.0
 add_pdn_connect -grid macros -layers {M4 M5}
-add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch $cut_pitch_m5_m8
+add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch $cut_pitch_m5_m8 -max_rows $via_rows_m5_m8
 
 pdngen

@@ -65,6 +65,10 @@ set macro_strap_width  0.216
 set macro_strap_pitch  4.32
 set cut_pitch_m5_m8    {0.078 0.078}
 set cut_pitch_m8_m9    {0.114 0.114}
+# Rows of each via array from M5 to M8. The stack's M6 pad spans the array,
+# and across the 1.2 um M8 straps it broke the deck's 640 nm limit on M6's
+# width against its direction (M6.W.2, 251 markers in r06's sample windows)
+set via_rows_m5_m8     6
 
 # =============================================================================
 # Routing
