@@ -38,6 +38,10 @@ set_max_fanout $max_fanout [current_design]
 # of slew at the scan flops and 1.4 ns of setup miss in shift. Their case
 # analysis is lifted for electrical repair alone.
 unset_case_analysis [get_ports {scan_en scan_mode}]
+# Every data port meets a buffer first, which sign-off's electrical check
+# asks of a port that switches (r06: 42 ports met logic directly). Clock
+# inputs are left to the tree stage.
+buffer_ports -inputs -outputs
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_tie_fanout TIELOx1_ASAP7_75t_L/L
