@@ -22,6 +22,7 @@ Area is the core outline. A dash marks a figure that the stage does not produce.
    r06   4e0b768    tree      +0.1     0         +8.9     -         -     128,331      243.8 x 162.5
    r06   4e0b768    groute    -22.0    -0.26     +1.8     0         -     -            243.8 x 162.5
    r06   4e0b768    droute    -        -         -        -         33    -            243.8 x 162.5
+   r06   4e0b768    signoff   -20.2    -0.035    -19.4    -         0     134,319      243.8 x 162.5
    r07   4e0b768    tree      0.0      0         +8.8     -         -     128,288      243.8 x 162.5
    ===== ========== ========= ======== ========= ======== ========= ===== ============ ==================
 
@@ -32,7 +33,9 @@ hold included. Its detailed-route row gives the router's markers after 9 iterati
 r06 follows the same pattern, with the cells of its placed database in the tree row; its
 detailed-route row gives the markers after its 20 iterations (all on the trunk nets). r07 is a
 clean build of the flow of commit ecd01fe to the repaired tree, with ``scan_clk`` beside the clock
-control; its global route was stopped during its repair. The records are the files named after
+control; its global route was stopped during its repair. r06's sign-off rows come from the whole
+sign-off run on its final database (extracted parasitics, propagated clocks), after the ECO's rule
+step; its DRC column is the router's markers, and its utilization the final one. The records are the files named after
 each run in this folder.
 
 The worst setup and hold of each mode at both corners are given below, in ps, with utilization
@@ -53,4 +56,7 @@ utilization was measured on a repeat of r01 with the same RTL and flow.
    r05   acquire -5.8       -6.8      +196.5     -13.8     53.0%        58.9%
    r05   track   +252.6     -6.8      +340.7     -13.8
    r05   shift   +280.1     -24.1     +617.4     -21.9
+   r06   acquire -20.2      -15.4     +188.0     -19.4     53.0%        61.6%
+   r06   track   +198.3     -15.4     +312.6     -19.4
+   r06   shift   -1396.5    -14.7     -1198.8    -19.4
    ===== ======= ========== ========= ========== ========= ============ ==============

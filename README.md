@@ -7,7 +7,7 @@ the channel and the symbol timing, and despreads the header and data into 8-bit 
 symbols on a valid/ready stream. It is one flat block, `icefall_sync`, in ASAP7 at a 1.0 GHz core
 clock (SS, 0.63 V, 100 C), with three modes: `acquire`, `track` and `shift`.
 
-![Routed database of run r06 after detailed routing, before fill (flow/layout_picture.tcl)](runs/layout.png)
+![Final database of run r06, after the ECO's rule step and fill (flow/layout_picture.tcl)](runs/layout.png)
 
 The design is **not signed off**. The specification is [doc/plan.rst](doc/plan.rst), the ports and
 registers are in [doc/interface.rst](doc/interface.rst) and the review table is
@@ -21,35 +21,40 @@ a goal.
 ## Targets
 
 The figures below come from the runs named in each row. Run r06
-([runs/r06_routed_pass.rst](runs/r06_routed_pass.rst)) is the latest: the RTL of commit 4e0b768,
-synthesis and placement by the flow of commit a7ec54d, the tree and routing with the routing
-settings of commit e89b5f0. Later commits change the trunk's routing rule, the ECO stage, the
-`scan_clk` pin and CI, so a clean build differs from r06 from the floorplan on. r05 and earlier
-runs are in `runs/`. The bench, mutant and coverage figures come from `signoff run` (CI and
-coverage runs on those commits).
+([runs/r06_routed_pass.rst](runs/r06_routed_pass.rst)) is the latest run through sign-off: the RTL
+of commit 4e0b768, synthesis and placement by the flow of commit a7ec54d, the tree and routing
+with the routing settings of commit e89b5f0, the ECO's rule step of commit d503540 (run by hand:
+the build's stage keys predate the committed flow), and the whole sign-off run on its final
+database and GDS. Run r07 ([runs/r07_pin_move.rst](runs/r07_pin_move.rst)) is a clean build of
+commit ecd01fe to the repaired tree. Later commits change detailed placement (scan-enable repair,
+port buffers) and the grid's via arrays, so a clean build differs from r06 from the floorplan on.
+The bench, mutant and coverage figures come from r06's sign-off run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup, acquire, SS | 0 ps at sign-off | -22.0 ps (TNS -0.26 ns, 74 endpoints) at global route after its repair (router estimate); +0.1 ps after the tree's repair rounds; no extracted timing yet | r06 |
-| Setup, track, SS | 0 ps | +252.6 ps at placement | r05 |
-| Setup, shift, SS | 0 ps | +272.1 ps after the tree's repair rounds | r06 |
-| Hold | 0 ps at SS and FF | +8.9 ps acquire FF, +10.0 ps shift FF, +14.7 ps acquire SS after the tree's repair rounds; +1.8 ps at SS at global route after its repair | r06 |
-| Insertion delay | 350 ps; 420 ps for `clk_core` leaves in acquire and track | `clk_core` max 352.3 ps in acquire, 376.3 ps in track, 355.0 ps in shift against 350 (SS, placement estimate, new `scan_clk` pin; r06: 391.3 ps in shift); every other clock under 350 | r07 |
-| Skew per domain, rate modes | 80 ps | `clk_core` 54.2 ps in acquire and track at SS, 39.0 ps at FF | r07 |
-| SLVT share | at most 32% of cells | 0.7% (871 cells) placed | r06 |
-| Utilization at floorplan | 53% | 53.0% (58.8% placed) | r06 |
+| Setup, acquire, SS | 0 ps at sign-off | -20.2 ps on 2 endpoints (TNS -0.035 ns) | r06 sign-off |
+| Setup, track, SS | 0 ps | +198.3 ps | r06 sign-off |
+| Setup, shift, SS | 0 ps | -1,396.5 ps on 465 endpoints, all from `scan_en` (unrepaired scan-enable nets; fix committed) | r06 sign-off |
+| Hold | 0 ps at SS and FF | -19.4 ps at FF (29 endpoints), -15.4 ps at SS (`scan_in[7]`), in every mode | r06 sign-off |
+| Insertion delay | 350 ps; 420 ps for `clk_core` leaves in acquire and track | routed: `clk_core` max 349.3 ps in acquire, 372.6 ps in track, 387.2 ps in shift against 350 (SS, extracted); on r07's tree with the moved `scan_clk` pin, 355.0 ps in shift (placement estimate); every other clock under 350 | r06 own check, r07 |
+| Skew per domain, rate modes | 80 ps | routed: `clk_core` 88.7 ps at SS, 74.0 ps at FF (extracted); r07's tree 54.2 ps at SS (placement estimate) | r06 own check, r07 |
+| Clock-pin slew | 60 ps at TT (kit limit) | 98.4 ps at `scan_lockup_7_1/CLK`, one of 19,847 pins | r06 sign-off |
+| SLVT share | at most 32% of cells | 2.7% (3,662 of 134,319 cells) | r06 final |
+| Utilization at floorplan | 53% | 53.0% (61.6% final) | r06 |
 | Outline | 3:2 | core 243.81 x 162.54 um, die 248.13 x 166.86 um | r06 |
-| Placed cells | about 50,000 | 128,331 (taps aside) | r06 |
+| Placed cells | about 50,000 | 134,319 final (taps aside); 122,478 synthesized | r06 |
 | `CHEST_TAPS` | 48 to 80, nearest 50,000 cells | 48 | r01, r02 |
 | Track cycles per 1,000 groups | at most 1,000 | 1,000 | bench `test=workload` |
 | FIFO overflows | 0 | 0 | bench `test=workload` |
-| Rate switch | within 16 `clk_fast` cycles | longest `sym_clk` interval 8 ns to track, 4 ns back (clock stopped 7.5 and 3.5 ns); passes on the synthesized and the tree netlist in gate-level simulation | bench `test=rate_switch`, r05 |
-| Mutants caught | 26 of 30, and 14 of 20 in control | passed | `signoff --only mutants` |
-| Coverage, lines and branches | 90% | passed | `signoff --only coverage` |
+| Rate switch | within 16 `clk_fast` cycles | longest `sym_clk` interval 8 ns to track, 4 ns back (clock stopped 7.5 and 3.5 ns); passes on the synthesized and the final netlist in gate-level simulation | bench `test=rate_switch`, r06 sign-off |
+| Mutants caught | 85% of 30, 70% of 20 in control | 90% and 95% | r06 sign-off |
+| Coverage, lines and branches | 90% | 99.5% and 99.1% | r06 sign-off |
 | Global-route overflow | none | none (20.3% of resources) | r06 |
-| Detailed-route violations | none | 33 router markers after its 20 iterations, all Rect Only on the trunk nets | r06 |
-| Static IR drop | 3% per rail | not measured: no final database | - |
-| Routing layers | signals M2 to M7, power M8 and M9 | held by the floorplan check | r06 |
+| Detailed-route violations | none | none after the ECO's rule step; sign-off's routing check finds no open, short or rule break | r06 |
+| DRC (kit deck) | none | 251 M6.W.2 and 8 M4.S.2 markers in 85 of 425 windows | r06 sign-off |
+| Static IR drop | 3% per rail | 1.11% VDD, 1.56% VSS | r06 sign-off |
+| Power | - | 91.0 mW at TT on the workload (46.2 mW the SRAMs' assumed power) | r06 sign-off |
+| Routing layers | signals M2 to M7, power M8 and M9 | no net above M7 | r06 sign-off |
 
 `icefall_sync` is the only level, so its timing is flat.
 
@@ -58,32 +63,36 @@ coverage runs on those commits).
 Closed work: the specification, interface and review table, the bit-exact reference model with its
 generated cases, the full RTL (frozen), the self-checking testbench (twelve runs), the constraints
 for the three modes, and the flow in make stages from synthesis through scan, placement, the
-designed clock tree, repair rounds, global and detailed routing, all run in r06. On the tree
-database of r06 the sign-off logic checks `rtl`, `equiv`, `structure` and `crossings` pass; on that
-of r05, `gatesim` passed with every bench run on the synthesized and the tree netlist. The
-project's own checks run: the floorplan and scan check, the four-state reset simulation, the SLVT
-share, the clock report, and the scan shift through all eight chains. Each is seen to fail on a bad
-input (the floorplan check also on r04's database, whose corner pins reached outside the die).
+designed clock tree, repair rounds, global and detailed routing, the ECO's rule step, fill, the
+final database and the GDS, all run in r06 and followed by a whole sign-off run in the three modes
+at SS, TT and FF. That run passed 16 checks, among them `routing`, `lvs` (traced: the kit has no
+LVS deck), `ir`, `power`, `gatesim` (every bench run on the synthesized and the final netlist),
+`rtl`, `equiv`, `structure`, `crossings`, `constrained`, `exceptions`, `sdc`, `coverage` and
+`mutants`. The project's own checks ran on r06's final netlist and database: the floorplan and scan
+check, the four-state reset simulation, the SLVT share and the scan shift through all eight chains
+pass; the clock report misses (below). Each of the project's checks is seen to fail on a bad input
+(the floorplan check also on r04's database, whose corner pins reached outside the die).
 
-Open work, with every miss in [signoff/pending](signoff/pending):
+The verdict is SIGNOFF FAIL. Open work, with every miss in [signoff/pending](signoff/pending):
 
-- Detailed routing of r06 ended after its 20 iterations with 33 markers, all Rect Only on the seven trunk nets, whose rule
-  doubled the width as well as the spacing (a width in no layer's width table). Global routing now
-  gives the trunk double spacing only, and the ECO stage begins by moving those nets to such a rule
-  and routing them again; neither has run on a routed database. Detailed routing takes about four hours at this size with
-  eight threads.
-- No whole sign-off run on a final database yet, so timing on extracted parasitics, electrical
-  rules, IR drop, power, DRC and LVS are not measured. The ECO stage, whose first step now moves
-  the trunk nets to a rule of double spacing only and routes them again, has not run; the fill,
-  final database and GDS stages ran only on the tree database of r05.
-- Acquire setup at global route misses by 22.0 ps (74 endpoints) in the `preamble_det` squares,
-  the `chan_est` products, the derotator and the chip replicas.
-- Shift insertion delay of `clk_core` is 355.0 ps against 350 at SS in r07, which put `scan_clk`
-  beside the clock control (391.3 ps in r06, whose pin stood 62 um away); the scan gate and the
-  trunk are where the last 5 ps are to be found ([runs/r07_pin_move.rst](runs/r07_pin_move.rst)).
-- The four-state reset simulation and the scan shift have run on stitched netlists with the
-  `scan_out` gate (36 of 36; all eight chains), not yet on a final netlist.
-- The design has 2.6 times the planned 50,000 cells (records r01 and r02).
+- Shift setup (-1.397 ns) and the electrical check's slew and capacitance: the scan-enable nets
+  were never repaired, because the flow's acquire constraints hold `scan_en` and `scan_mode` at 0
+  and the timer gives a constant net no slew. Electrical repair now lifts that case analysis, and
+  detailed placement buffers every data port (42 met logic directly); both are tried on a placed
+  database only, not yet through a whole run.
+- Acquire setup (-20.2 ps, 2 endpoints) and hold (-19.4 ps at FF, 29 endpoints; -15.4 ps at SS):
+  the ECO's timing rounds, which were not run on r06 (each costs a detailed route of about two hours).
+- DRC in the kit's deck: M6.W.2 at the via stacks from the M5 straps to the M8 mesh (the arrays are
+  now held to six rows, tried on a floorplan), and 8 M4.S.2 markers not traced yet.
+- Clock-pin slew at `scan_lockup_7_1/CLK` (98.4 ps at TT against 60).
+- Core clock skew on the routed tree, 88.7 ps at SS against 80, and shift's insertion delay,
+  387.2 ps routed in r06 and 355.0 ps on r07's tree with `scan_clk` beside the clock control (the
+  scan gate and the trunk are where the last 5 ps are to be found).
+- No single `make signoff` has yet run from a clean checkout to the end: r06's later stages ran by
+  hand on a build whose keys predate the committed flow. A clean run takes about six hours at this
+  size (detailed routing about four).
+- The design has 2.7 times the planned 50,000 cells (records r01 and r02); the `size` check's
+  ceiling of 1.5 times the locked 100,000 holds (122,478 synthesized).
 - `make ci` runs an RTL half and a layout half side by side and leaves out detailed placement.
   The landed CI of commit ecd01fe passed in 1,070 s (17.8 minutes), inside the aim of 20.
 
@@ -108,7 +117,7 @@ inside the macros' keep-outs), which it judges on the placed and final databases
 signoff/icefall_sync.toml` in every mode and corner, and then the project's own checks on the final
 database: the floorplan and scan check with the placed utilization, the clock report with extracted
 parasitics, the SLVT share, the four-state reset simulation and the scan shift through every chain.
-`FINISH_IN=9_route.odb` finishes without the ECO stage. `make reports` times the placed database in
+`FINISH_IN=9_route.odb` finishes without the ECO stage, and `ECO_RULES_ONLY=1` stops the ECO stage after its rule step. `make signoff SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, which the sign-off command writes from a whole run and its `record` check compares with later runs. `make reports` times the placed database in
 every mode at both corners, and `make clock-report` reports insertion delay and skew per clock,
 mode and corner.
 
