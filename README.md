@@ -78,8 +78,9 @@ The verdict is SIGNOFF FAIL. Open work, with every miss in [signoff/pending](sig
 - Shift setup (-1.397 ns) and the electrical check's slew and capacitance: the scan-enable nets
   were never repaired, because the flow's acquire constraints hold `scan_en` and `scan_mode` at 0
   and the timer gives a constant net no slew. Electrical repair now lifts that case analysis, and
-  detailed placement buffers every data port (42 met logic directly); both are tried on a placed
-  database only, not yet through a whole run.
+  detailed placement buffers every data port but the forwarded clock (42 met logic directly); both
+  are tried on a placed database ([runs/r08_scan_enable.rst](runs/r08_scan_enable.rst)), not yet
+  through a whole run.
 - Acquire setup (-20.2 ps, 2 endpoints) and hold (-19.4 ps at FF, 29 endpoints; -15.4 ps at SS):
   the ECO's timing rounds, which were not run on r06 (each costs a detailed route of about two hours).
 - DRC in the kit's deck: M6.W.2 at the via stacks from the M5 straps to the M8 mesh (the arrays are
@@ -94,7 +95,9 @@ The verdict is SIGNOFF FAIL. Open work, with every miss in [signoff/pending](sig
 - The design has 2.7 times the planned 50,000 cells (records r01 and r02); the `size` check's
   ceiling of 1.5 times the locked 100,000 holds (122,478 synthesized).
 - `make ci` runs an RTL half and a layout half side by side and leaves out detailed placement.
-  The landed CI of commit ecd01fe passed in 1,070 s (17.8 minutes), inside the aim of 20.
+  The landed CI of commit ecd01fe passed in 1,070 s (17.8 minutes), inside the aim of 20; `.ci/run`
+  on a fresh clone of commit 5e66660 with an empty home passed in 19 min 17 s beside a four-thread
+  run.
 
 ## Use
 
