@@ -40,13 +40,18 @@ set_max_fanout $max_fanout [current_design]
 unset_case_analysis [get_ports {scan_en scan_mode}]
 # Every data port meets a buffer first, which sign-off's electrical check
 # asks of a port that switches (r06: 42 ports met logic directly). Clock
-# inputs are left to the tree stage. The forwarded clock's output keeps the
-# one buffer that drives it, which the tree stage hangs on a leaf net (an
-# added buffer there left that buffer's input net without a leaf).
-set sym_clk_net [get_nets [[[[ord::get_db_block] findBTerm sym_clk] getNet] getName]]
-set_dont_touch $sym_clk_net
+# inputs are left to the tree stage: scan_clk, which is no clock in acquire,
+# took a buffer in r08 and shift's core insertion delay rose from 355.0 to
+# 382.4 ps. The forwarded clock's output keeps the one buffer that drives it,
+# which the tree stage hangs on a leaf net (an added buffer there left that
+# buffer's input net without a leaf).
+set clock_port_nets {}
+foreach port {clk_fast clk_adc pclk scan_clk sym_clk} {
+  lappend clock_port_nets [get_nets [[[[ord::get_db_block] findBTerm $port] getNet] getName]]
+}
+set_dont_touch $clock_port_nets
 buffer_ports -inputs -outputs
-unset_dont_touch $sym_clk_net
+unset_dont_touch $clock_port_nets
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_tie_fanout TIELOx1_ASAP7_75t_L/L

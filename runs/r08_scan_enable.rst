@@ -33,8 +33,28 @@ a run through routing.
 - A first try buffered ``sym_clk`` too, and the tree stage then stopped where it hangs the
   forwarded clock's buffer on a leaf net (``cts.tcl``, the buffer's input net had no leaf); the
   flow now leaves that port alone. With it, the tree stage ran through: 32 gate clones at 16 taps,
-  all on ``scan_en``, the SRAM clock pins and ``u_sym_clk_buf`` hung on leaf nets. The repair
-  rounds after it were still running when this record was written.
+  all on ``scan_en``, the SRAM clock pins and ``u_sym_clk_buf`` hung on leaf nets (136,528 cells
+  after the repair rounds).
+
+.. table:: Repair rounds after the tree, slacks in ps
+
+   ====== ========================= ============ ============
+   Round  Mode, corner, repair      Setup        Hold
+   ====== ========================= ============ ============
+   1      acquire, SS, setup        0.0          -29.1
+   2      acquire, FF, hold         +179.2       +9.1
+   3      shift, FF, hold           +648.3       +10.0
+   4      shift, SS, hold           +319.8       +28.4
+   5      acquire, SS, setup, hold  0.0          +20.2
+   ====== ========================= ============ ============
+
+The clock report on the repaired tree at SS (placement estimate, acquire and shift only):
+``clk_core`` 307.7 / 351.9 / 54.2 ps (mean, maximum, skew) in acquire, and 335.5 / 382.4 / 57.0
+in shift, against r07's 355.0 ps maximum. ``buffer_ports`` had given ``scan_clk`` an input buffer:
+the acquire constraints that detailed placement reads make no clock of it. The flow now holds
+every clock port, as well as ``sym_clk``, out of port buffering; rerun up to the port buffers, that
+gave 110 input and 84 output buffers and none on ``scan_clk``. The run was stopped there, so the
+tree has not been built again with it.
 
 3. Open
 =======

@@ -24,6 +24,7 @@ Area is the core outline. A dash marks a figure that the stage does not produce.
    r06   4e0b768    droute    -        -         -        -         33    -            243.8 x 162.5
    r06   4e0b768    signoff   -20.2    -0.035    -19.4    -         0     134,319      243.8 x 162.5
    r07   4e0b768    tree      0.0      0         +8.8     -         -     128,288      243.8 x 162.5
+   r08   4e0b768    tree      0.0      0         +9.1     -         -     130,646      243.8 x 162.5
    ===== ========== ========= ======== ========= ======== ========= ===== ============ ==================
 
 Commit is that of the RTL. r03 stopped after the clock tree, before repair, with both corners in
@@ -33,7 +34,8 @@ hold included. Its detailed-route row gives the router's markers after 9 iterati
 r06 follows the same pattern, with the cells of its placed database in the tree row; its
 detailed-route row gives the markers after its 20 iterations (all on the trunk nets). r07 is a
 clean build of the flow of commit ecd01fe to the repaired tree, with ``scan_clk`` beside the clock
-control; its global route was stopped during its repair. r06's sign-off rows come from the whole
+control; its global route was stopped during its repair. r08 tries the scan-enable repair, the
+port buffers and the grid's via arrays up to the repaired tree. r06's sign-off rows come from the whole
 sign-off run on its final database (extracted parasitics, propagated clocks), after the ECO's rule
 step; its DRC column is the router's markers, and its utilization the final one. The records are the files named after
 each run in this folder.
