@@ -16,7 +16,7 @@ a run through routing.
 - Electrical repair in detailed placement lifts the case analysis on ``scan_en`` and
   ``scan_mode``, so that their nets are repaired like any other.
 - Detailed placement runs ``buffer_ports`` on inputs and outputs ahead of electrical repair,
-  leaving out the forwarded clock ``sym_clk``.
+  leaving out the forwarded clock ``sym_clk`` (and, after this run, every clock port).
 
 2. Figures
 ==========

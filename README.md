@@ -78,7 +78,7 @@ The verdict is SIGNOFF FAIL. Open work, with every miss in [signoff/pending](sig
 - Shift setup (-1.397 ns) and the electrical check's slew and capacitance: the scan-enable nets
   were never repaired, because the flow's acquire constraints hold `scan_en` and `scan_mode` at 0
   and the timer gives a constant net no slew. Electrical repair now lifts that case analysis, and
-  detailed placement buffers every data port but the forwarded clock (42 met logic directly); both
+  detailed placement buffers every data port, clock ports aside (42 met logic directly); both
   are tried on a placed database ([runs/r08_scan_enable.rst](runs/r08_scan_enable.rst)), not yet
   through a whole run.
 - Acquire setup (-20.2 ps, 2 endpoints) and hold (-19.4 ps at FF, 29 endpoints; -15.4 ps at SS):
