@@ -396,19 +396,31 @@ foreach iterm $hung_clocks root_name $hung_roots {
 
 # They open on the falling edge, which reaches the leaves about 40 ps after
 # the rising one at the slow corner, so each moves from its leaf net to the
-# net ahead of that net's buffer
+# net ahead of that net's buffer, where that net's driver is near. r06 lifted
+# scan_lockup_7_1 onto a net whose driver stood 122 um away, and its clock
+# pin had 98.4 ps of slew at TT against the kit's 60: a latch whose new
+# driver would stand farther than lockup_lift_um stays on its leaf net.
+set lockup_lift_um 50
 set lifted 0
+set kept {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $lockup_cell} continue
   set clock_pin [$inst findITerm CLK]
   set driver [[$clock_pin getNet] getFirstOutput]
   if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} continue
   set parent [[[$driver getInst] findITerm A] getNet]
+  lassign [driver_location $parent] found px py
+  lassign [$clock_pin getAvgXY] found lx ly
+  set distance [expr {(abs($px - $lx) + abs($py - $ly)) / 1000.0}]
+  if {$distance > $lockup_lift_um} {
+    lappend kept "[$inst getName] ([format %.1f $distance] um)"
+    continue
+  }
   $clock_pin disconnect
   $clock_pin connect $parent
   incr lifted
 }
-puts "Lockup latches: $lifted one level up their tree"
+puts "Lockup latches: $lifted one level up their tree; kept on their leaf net, the driver ahead too far: [join $kept {, }]"
 
 # =============================================================================
 # SLVT clock path

@@ -26,17 +26,19 @@ proc eco_session {log round} {
 # wire meets a pin at a point that is no longer among the pin's access points
 # it stops with DRT-1231, on a net that the ECO did not touch. Such a net
 # loses its wire too (its pins are listed in REROUTE_FILE) and the session
-# runs again, up to eco_access_retries times.
-proc rules_session {input output} {
-  set reroute_file $::build/[file rootname $output]_reroute.txt
+# runs again, up to eco_access_retries times. Every session that routes (the
+# rule step and each repair) runs so.
+proc routed_session {log_base round} {
+  set reroute_file $::build/logs/${log_base}_reroute.txt
   set pins {}
   for {set attempt 1} {$attempt <= $::eco_access_retries} {incr attempt} {
     set fh [open $reroute_file w]
     puts $fh [join $pins \n]
     close $fh
     set ::env(REROUTE_FILE) $reroute_file
-    set log 10_eco_0_rules_$attempt
-    if {![catch {eco_session $log "rules $input $output - - -"}]} {
+    set log ${log_base}_$attempt
+    if {![catch {eco_session $log $round}]} {
+      unset ::env(REROUTE_FILE)
       return
     }
     set fh [open $::build/logs/$log.log]
@@ -44,21 +46,21 @@ proc rules_session {input output} {
     close $fh
     set new [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
     if {![llength $new]} {
-      error "ECO rules: session $attempt failed for another reason than DRT-1231 (logs/$log.log)"
+      error "ECO: session $log failed for another reason than DRT-1231 (logs/$log.log)"
     }
     foreach {line pin} $new {
       lappend pins $pin
     }
-    puts "ECO rules: session $attempt stopped at DRT-1231 on [join [lmap {line pin} $new {set pin}]]; routing those nets again too"
+    puts "ECO: session $log stopped at DRT-1231 on [join [lmap {line pin} $new {set pin}]]; routing those nets again too"
   }
-  error "ECO rules: DRT-1231 after $::eco_access_retries sessions (pins: $pins)"
+  error "ECO: DRT-1231 after $::eco_access_retries sessions of $log_base (pins: $pins)"
 }
 
 if {![info exists ::env(ECO_ROUND)]} {
   set input 9_route.odb
   # Nets on a rule of double width (eco_spacing_only_rules) first take a
   # rule of double spacing alone and are routed again
-  rules_session $input 10_eco_0.odb
+  routed_session 10_eco_0_rules "rules $input 10_eco_0.odb - - -"
   set input 10_eco_0.odb
   # ECO_RULES_ONLY=1 stops after the rule step
   if {[info exists ::env(ECO_RULES_ONLY)] && $::env(ECO_RULES_ONLY)} {
@@ -69,7 +71,7 @@ if {![info exists ::env(ECO_ROUND)]} {
     incr index
     set output 10_eco_$index.odb
     eco_session 10_eco_${index}_extract "extract $input 10_eco_$index.spef $mode $corner $repair"
-    eco_session 10_eco_${index}_repair  "repair $input $output $mode $corner $repair"
+    routed_session 10_eco_${index}_repair "repair $input $output $mode $corner $repair"
     set input $output
   }
   file copy -force $build/$input $build/10_eco.odb
@@ -112,7 +114,106 @@ proc wider_than_default {rule} {
   return 0
 }
 
+# Nets whose pins the router found without access at an earlier attempt of
+# the session (REROUTE_FILE) lose their wires
+proc reroute_listed {} {
+  set block [ord::get_db_block]
+  set rerouted {}
+  if {![info exists ::env(REROUTE_FILE)] || ![file exists $::env(REROUTE_FILE)]} {
+    return {}
+  }
+  set fh [open $::env(REROUTE_FILE)]
+  set pins [split [string trim [read $fh]] \n]
+  close $fh
+  foreach pin $pins {
+    if {$pin eq ""} continue
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "ECO: pin $pin of the reroute list is not in the database"
+    }
+    set net [$iterm getNet]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    lappend rerouted [$net getName]
+  }
+  puts "ECO: [llength $rerouted] nets routed again for pin access: $rerouted"
+  return $rerouted
+}
+
+# A lockup latch that the tree stage hung one level up its tree, on a net
+# whose driver stands farther than lockup_relink_um away, moves to the net of
+# the same tree whose driver stands nearest, and both nets are routed again.
+# r06's scan_lockup_7_1 hung on a net driven from 122 um away, and its clock
+# pin had 98.4 ps of slew at TT against the kit's 60. The tree stage now
+# keeps such latches on their leaf nets; this step mends a database built
+# before that.
+proc relink_lockups {} {
+  set block [ord::get_db_block]
+  set relinked {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $::lockup_cell} continue
+    set clock_pin [$inst findITerm CLK]
+    set net [$clock_pin getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    lassign [$driver getAvgXY] found dx dy
+    lassign [$clock_pin getAvgXY] found lx ly
+    set distance [expr {(abs($dx - $lx) + abs($dy - $ly)) / 1000.0}]
+    if {$distance <= $::lockup_relink_um} continue
+    # The nets of the same tree: from its root down through the tree's
+    # buffers; the one whose driver stands nearest the latch takes it
+    set root $net
+    while {1} {
+      set root_driver [$root getFirstOutput]
+      if {$root_driver eq "NULL" || ![string match clkbuf_* [[$root_driver getInst] getName]]} break
+      set above [[[$root_driver getInst] findITerm A] getNet]
+      if {$above eq "NULL"} break
+      set root $above
+    }
+    set best ""
+    set best_distance 1e12
+    set queue [list $root]
+    while {[llength $queue]} {
+      set queue [lassign $queue tree_net]
+      foreach iterm [$tree_net getITerms] {
+        set child [$iterm getInst]
+        if {![$iterm isInputSignal] || ![string match clkbuf_* [$child getName]]} continue
+        set output [$child findITerm Y]
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+        lappend queue [$output getNet]
+        lassign [$output getAvgXY] found cx cy
+        set child_distance [expr {abs($cx - $lx) + abs($cy - $ly)}]
+        if {$child_distance < $best_distance} {
+          set best [$output getNet]
+          set best_distance $child_distance
+        }
+      }
+    }
+    if {$best eq "" || $best_distance / 1000.0 >= $distance} {
+      puts "ECO lockups: [$inst getName] stays on [$net getName] ([format %.1f $distance] um), no nearer net of its tree"
+      continue
+    }
+    $clock_pin disconnect
+    $clock_pin connect $best
+    foreach changed [list $net $best] {
+      set wire [$changed getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    puts "ECO lockups: [$inst getName] from [$net getName] ([format %.1f $distance] um from its driver) to [$best getName] ([format %.1f [expr {$best_distance / 1000.0}]] um)"
+    lappend relinked [$inst getName]
+  }
+  return $relinked
+}
+
 if {$step eq "rules"} {
+  # Global routing follows the edits: a relinked latch needs a guide to its
+  # new net
+  set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $trunk_min_layer-$max_routing_layer
+  global_route -start_incremental
   set moved {}
   foreach net [$block getNets] {
     set rule [$net getNonDefaultRule]
@@ -129,32 +230,13 @@ if {$step eq "rules"} {
     lappend moved [$net getName]
   }
   puts "ECO rules: [llength $moved] nets moved to a rule of double spacing: $moved"
-  # Nets whose pins the router found without access at an earlier attempt
-  set rerouted {}
-  if {[info exists ::env(REROUTE_FILE)] && [file exists $::env(REROUTE_FILE)]} {
-    set fh [open $::env(REROUTE_FILE)]
-    set pins [split [string trim [read $fh]] \n]
-    close $fh
-    foreach pin $pins {
-      if {$pin eq ""} continue
-      set iterm [$block findITerm $pin]
-      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-        error "ECO rules: pin $pin of the reroute list is not in the database"
-      }
-      set net [$iterm getNet]
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-      lappend rerouted [$net getName]
-    }
-    puts "ECO rules: [llength $rerouted] nets routed again for pin access: $rerouted"
-  }
-  if {![llength $moved] && ![llength $rerouted]} {
+  set relinked [relink_lockups]
+  set rerouted [reroute_listed]
+  if {![llength $moved] && ![llength $relinked] && ![llength $rerouted]} {
     file copy -force $build/$input $build/$output
     exit
   }
-  set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $trunk_min_layer-$max_routing_layer
+  global_route -end_incremental
   detailed_route -droute_end_iter $route_end_iteration -verbose 1 \
     -output_drc $build/reports/10_eco_drc_[file rootname $output].rpt
   global_connect
@@ -270,6 +352,7 @@ foreach net [dict values $rerouted] {
   }
 }
 puts "ECO: [llength $changed] new or changed cells, [dict size $rerouted] nets routed again"
+reroute_listed
 
 global_route -end_incremental
 detailed_route -droute_end_iter $route_end_iteration -verbose 1 \

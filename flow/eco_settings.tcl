@@ -24,3 +24,7 @@ set eco_spacing_only_rules {clock_trunk}
 # Sessions of the rule step: each one that stops at DRT-1231 (a pin without
 # access point on a routed net) routes that net again in the next
 set eco_access_retries 4
+
+# A lockup latch on a clock net whose driver stands farther than this (um)
+# moves to the net of its tree with the nearest driver (flow/eco.tcl says why)
+set lockup_relink_um 50

@@ -136,13 +136,16 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   foreach entry [lindex $chains $chain] {
     lassign $entry flop domain
     if {$previous ne "" && $domain ne $previous_domain} {
-      # Lockup latch, open while the launching clock is low
+      # Lockup latch, open while the launching clock is low. It stands at
+      # the launching flop, on whose clock tree it hangs: placed at the
+      # capturing flop (r06), scan_lockup_7_1 stood 122 um from its clock
+      # net's driver, and its clock pin had 98.4 ps of slew at TT.
       set latch [odb::dbInst_create $block $lockup_master "scan_lockup_${chain}_$lockups"]
       [$latch findITerm D] connect $net
       [$latch findITerm CLK] connect [[$previous findITerm CLK] getNet]
       set net [odb::dbNet_create $block "scan_lockup_${chain}_${lockups}_q"]
       [$latch findITerm Q] connect $net
-      lassign [$flop getLocation] x y
+      lassign [$previous getLocation] x y
       $latch setLocation $x $y
       $latch setPlacementStatus PLACED
       incr lockups
