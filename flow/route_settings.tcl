@@ -16,6 +16,11 @@ set trunk_min_layer    M4
 # and M3 so that longer wires go up.
 set route_adjustment   {M2 0.5 M3 0.4 M4 0.25 M5 0.15 M6 0.15 M7 0.15}
 
+# Margins in ps of the repair on global-route estimates (global_route.tcl
+# says why)
+set grt_setup_margin   20
+set grt_hold_margin    15
+
 # Detailed routing
 # Detailed routing stops after this many iterations, clean or not; the
 # markers left are listed in the run's record (r05 ran nine in 3.5 hours).
