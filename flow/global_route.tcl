@@ -4,8 +4,12 @@
 
 source flow/settings.tcl
 source flow/route_settings.tcl
-# Both corners: hold is repaired here at FF too (see Repair below)
-set ::env(CORNER) ""
+# One corner a session, as sign-off reads them: with both loaded, a divided
+# clock's fast-corner latency takes the slow corner's delay up to its source,
+# and r10's first try, with both, read -98.8 ps of hold at global route
+# against +17.2 at SS alone. FF hold is repaired in a session of its own
+# (grt_hold.tcl).
+set ::env(CORNER) slow
 source flow/load.tcl
 
 read_db $build/7_cts.odb
@@ -55,13 +59,13 @@ global_route -congestion_iterations 100 -allow_congestion -verbose \
 # =============================================================================
 
 # Routed wires are longer than the placement estimate, so setup and hold are
-# repaired again, at both corners. The resizer routes the nets it changes;
+# repaired again at the slow corner. The resizer routes the nets it changes;
 # legalization then moves cells, whose nets are routed again.
 proc summary {label} {
   with_output_to_variable setup {report_worst_slack -max -digits 1}
   with_output_to_variable hold  {report_worst_slack -min -digits 1}
   with_output_to_variable total {report_tns -max -digits 1}
-  puts "SUMMARY global_route $label acquire SS+FF | [string trim $setup] | [string trim $hold] | [string trim $total]"
+  puts "SUMMARY global_route $label acquire slow | [string trim $setup] | [string trim $hold] | [string trim $total]"
 
   # Failing endpoints by unit, the top level of the register's name
   set units {}
@@ -77,20 +81,13 @@ summary routed
 report_checks -path_delay max -group_path_count 10 -format end -digits 1
 report_checks -path_delay max -fields {slew cap fanout} -digits 1
 
-# With both corners loaded, the forwarded clock's fast-corner latency takes
-# the slow corner's delay up to its source, so the stream outputs show hold
-# misses that a one-corner session (and sign-off) does not. Their hold is
-# left out of this session alone, as in the ECO's two-corner rounds; the tree
-# stage repaired it at the fast corner by itself, and sign-off times it again.
-set_false_path -hold -to [get_ports {sym_data* sym_valid rpt_data* rpt_valid}]
-
 # Setup is repaired to a margin: in r09 the repair reached +0.037 ps and the
 # legalization and rerouting after it took the estimate to -21.4 ps (r06:
-# -22.0 ps, and -20.2 at sign-off). Hold is repaired at both corners to a
-# margin: r06's routed clock tree, with 54.2 ps of skew on the placement
-# estimate and 88.7 ps extracted, left -19.4 ps of hold at FF on 29 scan-in
-# pins and -15.4 ps at SS on scan_in[7], where the tree stage had reached
-# +9.1 ps. The global routes give the clock nets' wires too.
+# -22.0 ps, and -20.2 at sign-off). Hold is repaired to a margin at SS here
+# and at FF in the next session: r06's routed clock tree, with 54.2 ps of
+# skew on the placement estimate and 88.7 ps extracted, left -19.4 ps of hold
+# at FF on 29 scan-in pins and -15.4 ps at SS on scan_in[7], where the tree
+# stage had reached +9.1 ps. The global routes give the clock nets' wires too.
 set crowded_cells [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7*}]
 set delay_cells   [get_lib_cells HB*_ASAP7*]
 set_dont_use $crowded_cells
@@ -109,4 +106,4 @@ report_checks -path_delay max -group_path_count 10 -format end -digits 1
 report_checks -path_delay max -fields {slew cap fanout} -digits 1
 
 global_connect
-write_db $build/8_global_route.odb
+write_db $build/8_1_global_route.odb

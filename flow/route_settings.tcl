@@ -17,9 +17,11 @@ set trunk_min_layer    M4
 set route_adjustment   {M2 0.5 M3 0.4 M4 0.25 M5 0.15 M6 0.15 M7 0.15}
 
 # Margins in ps of the repair on global-route estimates (global_route.tcl
-# says why)
+# says why). At FF, a hold margin of 15 ps found 6,369 endpoints under it on
+# r09's global routes and had inserted 2,800 buffers (+1.2% area) before the
+# worst came within 4 ps of it; 10 ps is the margin kept.
 set grt_setup_margin   20
-set grt_hold_margin    15
+set grt_hold_margin    10
 
 # Detailed routing
 # Detailed routing stops after this many iterations, clean or not; the
