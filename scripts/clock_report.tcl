@@ -139,12 +139,17 @@ dict for {clock names} $leaves_of {
 
 # Midway and late latency in ps of each owned leaf, by clock and corner
 set arrivals {}
+set latest_leaf {}
 dict for {key values} $times {
   lassign $key clock corner name
   if {[dict get $owner $name] ne $clock} continue
   set early [tcl::mathfunc::min {*}$values]
   set late  [tcl::mathfunc::max {*}$values]
   dict lappend arrivals [list $clock $corner] [list [expr {($early + $late) / 2 * 1e12}] [expr {$late * 1e12}]]
+  # The leaf with the latest arrival, named on a line of its own
+  if {![dict exists $latest_leaf [list $clock $corner]] || $late > [lindex [dict get $latest_leaf [list $clock $corner]] 1]} {
+    dict set latest_leaf [list $clock $corner] [list $name $late]
+  }
 }
 
 # =============================================================================
@@ -187,6 +192,7 @@ foreach clock [lsort $clock_names] {
     }
     puts [format "CLOCK %-7s %-8s %-4s leaves %5d  mean %5.1f  max %5.1f (target %s)  skew %5.1f (target %s)  %s" \
       $mode $clock $corner $leaves $mean $max $target $skew $skew_target $verdict]
+    puts "LATEST $mode $clock $corner [dict get $latest_leaf [list $clock $corner]]"
   }
   if {$measured} continue
   if {$unreached} {
