@@ -25,6 +25,11 @@ Area is the core outline. A dash marks a figure that the stage does not produce.
    r06   4e0b768    signoff   -20.2    -0.035    -19.4    -         0     134,319      243.8 x 162.5
    r07   4e0b768    tree      0.0      0         +8.8     -         -     128,288      243.8 x 162.5
    r08   4e0b768    tree      0.0      0         +9.1     -         -     130,646      243.8 x 162.5
+   r09   4e0b768    tree      0.0      0         +9.1     -         -     -            243.8 x 162.5
+   r09   4e0b768    groute    -21.4    -0.354    +6.6     0         -     136,558      243.8 x 162.5
+   r10   4e0b768    tree      0.0      0         +9.1     -         -     -            243.8 x 162.5
+   r11   4e0b768    tree      0.0      0         +9.1     -         -     -            243.8 x 162.5
+   r11   4e0b768    groute    +0.8     0         +10.0    0         -     137,616      243.8 x 162.5
    ===== ========== ========= ======== ========= ======== ========= ===== ============ ==================
 
 Commit is that of the RTL. r03 stopped after the clock tree, before repair, with both corners in
@@ -35,7 +40,10 @@ r06 follows the same pattern, with the cells of its placed database in the tree 
 detailed-route row gives the markers after its 20 iterations (all on the trunk nets). r07 is a
 clean build of the flow of commit ecd01fe to the repaired tree, with ``scan_clk`` beside the clock
 control; its global route was stopped during its repair. r08 tries the scan-enable repair, the
-port buffers and the grid's via arrays up to the repaired tree. r06's sign-off rows come from the whole
+port buffers and the grid's via arrays up to the repaired tree. r09 is a clean build of commit
+7fe4c4d and r11 one of commit 6368b6d; r10 tries the lockup-latch changes on r09's global
+placement. Their global-route rows give setup at SS with the global routes' estimate; r09's hold
+is at SS (its global route repaired at SS alone), r11's at FF after its FF session (+8.0 ps at SS). r06's sign-off rows come from the whole
 sign-off run on its final database (extracted parasitics, propagated clocks), after the ECO's rule
 step; its DRC column is the router's markers, and its utilization the final one. The records are the files named after
 each run in this folder.

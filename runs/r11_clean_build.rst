@@ -1,0 +1,49 @@
+==========================================
+r11: Clean Build of Commit 6368b6d
+==========================================
+
+``make signoff THREADS=8`` on a fresh clone in a build folder of its own. It was started on
+commit 7b218b8 (global route with both corners in one session); when its repaired tree was
+written, its make was stopped at the start of global routing, the clone took commit 6368b6d
+(global route in one corner a session, ``flow/grt_hold.tcl``), and ``make signoff`` went on from
+there. The two commits differ only in the global-route stage, so every stage key of this build
+is that of a clean build of commit 6368b6d. RTL of commit 4e0b768.
+
+1. Figures to Global Route
+==========================
+
+- Detailed placement: 110 input and 84 output buffers (``buffer_ports``), none on a clock port.
+- Tree: trunk of 7 buffers to 16 taps; 3 lockup latches lifted one level, ``scan_lockup_7_3``
+  kept on its leaf net (62.2 um to the driver ahead). Repair rounds after the tree and the clock
+  report of the tree give r10's figures (section 2 of its record): ``clk_core`` in shift at SS
+  355.8 ps against 350, at ``scan_lockup_7_0``'s falling edge.
+- Global route: 137,616 cells and 5,834 taps at its end; no overflow; use of M2 49.7%, M3 43.4%,
+  M4 21.8%, M5 8.0%, M6 8.7% and M7 0.1% of the resources that the layer adjustments leave.
+
+.. table:: Global route, acquire, slacks in ps on the global routes' estimate
+
+   ===================================== ============ ============ ===========
+   Step                                  Setup        Hold         Corner
+   ===================================== ============ ============ ===========
+   routed                                -54.6        +15.4        SS
+   setup (20 ps margin), hold (10 ps)    +0.8         +8.0         SS
+   routed, FF session                    +178.0       -10.1        FF
+   hold (10 ps margin)                   +178.0       +10.0        FF
+   ===================================== ============ ============ ===========
+
+The SS session's repair worked on 890 endpoints (149 buffers inserted, 34 removed, 1,625 cells
+resized) and 2 hold buffers; after legalization and rerouting, setup stood at +0.8 ps, so the
+legalization again took about 19 ps of the margin. The FF session inserted 992 hold buffers. The
+global-route session took about 15 minutes and the FF session 3.
+
+2. Detailed Routing
+===================
+
+Started at 20:45 at eight threads.
+
+3. Open
+=======
+
+- Detailed routing, the ECO stage, fill, the final database, the GDS, the whole sign-off run and
+  the project's checks on the final database: ``make signoff THREADS=8`` in this build takes the
+  run on from its detailed routing.

@@ -28,7 +28,10 @@ the build's stage keys predate the committed flow), and the whole sign-off run o
 database and GDS. Run r07 ([runs/r07_pin_move.rst](runs/r07_pin_move.rst)) is a clean build of
 commit ecd01fe to the repaired tree. Later commits change detailed placement (scan-enable repair,
 port buffers) and the grid's via arrays, so a clean build differs from r06 from the floorplan on.
-The bench, mutant and coverage figures come from r06's sign-off run.
+r09 is a clean build of commit 7fe4c4d through global routing, r10 a trial of the lockup-latch and
+global-route changes on r09's global placement (build folder `build/r10test`), and r11 a clean
+build of commit 6368b6d (records in [runs/](runs/)). The bench, mutant and coverage figures come
+from r06's sign-off run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -36,7 +39,7 @@ The bench, mutant and coverage figures come from r06's sign-off run.
 | Setup, track, SS | 0 ps | +198.3 ps | r06 sign-off |
 | Setup, shift, SS | 0 ps | -1,396.5 ps on 465 endpoints, all from `scan_en` (unrepaired scan-enable nets; fix committed) | r06 sign-off |
 | Hold | 0 ps at SS and FF | -19.4 ps at FF (29 endpoints), -15.4 ps at SS (`scan_in[7]`), in every mode | r06 sign-off |
-| Insertion delay | 350 ps; 420 ps for `clk_core` leaves in acquire and track | routed: `clk_core` max 349.3 ps in acquire, 372.6 ps in track, 387.2 ps in shift against 350 (SS, extracted); on r07's tree with the moved `scan_clk` pin, 355.0 ps in shift (placement estimate); every other clock under 350 | r06 own check, r07 |
+| Insertion delay | 350 ps; 420 ps for `clk_core` leaves in acquire and track | routed: `clk_core` max 349.3 ps in acquire, 372.6 ps in track, 387.2 ps in shift against 350 (SS, extracted); on r07's tree with the moved `scan_clk` pin, 355.0 ps in shift (placement estimate); on r10's tree 355.8 ps in shift, at lockup latch `scan_lockup_7_0`'s falling edge (every flop and SRAM clock pin at 349.1 ps or less); every other clock under 350 | r06 own check, r07, r10 |
 | Skew per domain, rate modes | 80 ps | routed: `clk_core` 88.7 ps at SS, 74.0 ps at FF (extracted); r07's tree 54.2 ps at SS (placement estimate) | r06 own check, r07 |
 | Clock-pin slew | 60 ps at TT (kit limit) | 98.4 ps at `scan_lockup_7_1/CLK`, one of 19,847 pins | r06 sign-off |
 | SLVT share | at most 32% of cells | 2.7% (3,662 of 134,319 cells) | r06 final |
@@ -51,7 +54,7 @@ The bench, mutant and coverage figures come from r06's sign-off run.
 | Coverage, lines and branches | 90% | 99.5% and 99.1% | r06 sign-off |
 | Global-route overflow | none | none (20.3% of resources) | r06 |
 | Detailed-route violations | none | none after the ECO's rule step; sign-off's routing check finds no open, short or rule break | r06 |
-| DRC (kit deck) | none | 251 M6.W.2 and 8 M4.S.2 markers in 85 of 425 windows | r06 sign-off |
+| DRC (kit deck) | none | 251 M6.W.2 and 8 M4.S.2 markers in 85 of 425 windows; the 8 lie at the SRAM abstracts' own pin gaps ('tool:' row) | r06 sign-off |
 | Static IR drop | 3% per rail | 1.11% VDD, 1.56% VSS | r06 sign-off |
 | Power | - | 91.0 mW at TT on the workload (46.2 mW the SRAMs' assumed power) | r06 sign-off |
 | Routing layers | signals M2 to M7, power M8 and M9 | no net above M7 | r06 sign-off |
@@ -75,29 +78,46 @@ pass; the clock report misses (below). Each of the project's checks is seen to f
 
 The verdict is SIGNOFF FAIL. Open work, with every miss in [signoff/pending](signoff/pending):
 
-- Shift setup (-1.397 ns) and the electrical check's slew and capacitance: the scan-enable nets
-  were never repaired, because the flow's acquire constraints hold `scan_en` and `scan_mode` at 0
-  and the timer gives a constant net no slew. Electrical repair now lifts that case analysis, and
-  detailed placement buffers every data port, clock ports aside (42 met logic directly); both
-  are tried on a placed database ([runs/r08_scan_enable.rst](runs/r08_scan_enable.rst)), not yet
-  through a whole run.
-- Acquire setup (-20.2 ps, 2 endpoints) and hold (-19.4 ps at FF, 29 endpoints; -15.4 ps at SS):
-  the ECO's timing rounds, which were not run on r06 (each costs a detailed route of about two hours).
+- No single `make signoff` has yet run from a clean checkout to the end. r06's later stages ran by
+  hand on a build whose keys predate the committed flow. r09 ([runs/r09_clean_build.rst](runs/r09_clean_build.rst)),
+  a clean build of commit 7fe4c4d, reached global routing and was stopped early in detailed
+  routing; r11 ([runs/r11_clean_build.rst](runs/r11_clean_build.rst)), a clean build of commit
+  6368b6d, is the run to be taken on from its detailed routing. Detailed routing alone takes
+  about four and a half hours at this size at eight threads (r06), and each ECO round that
+  repairs anything pays for another detailed route of about two hours, so a whole run spans more
+  than one working session; the stages are content-keyed, so `make signoff` takes a stopped run on
+  from its last finished stage.
+- Shift setup (-1.397 ns in r06) and the electrical check's slew and capacitance: the scan-enable
+  nets were never repaired in r06, because the flow's acquire constraints hold `scan_en` and
+  `scan_mode` at 0 and the timer gives a constant net no slew. Electrical repair now lifts that
+  case analysis, and detailed placement buffers every data port, clock ports aside (42 met logic
+  directly in r06); both ran in r09 and r11, not yet through routing.
+- Acquire setup (-20.2 ps, 2 endpoints) and hold (-19.4 ps at FF, 29 endpoints; -15.4 ps at SS)
+  in r06. Global routing now repairs setup to a margin of 20 ps and hold to 10 ps at SS, then hold
+  to 10 ps at FF in a session of its own, so that the ECO's rounds find little to repair.
 - DRC in the kit's deck: M6.W.2 at the via stacks from the M5 straps to the M8 mesh (the arrays are
-  now held to six rows, tried on a floorplan), and 8 M4.S.2 markers not traced yet.
-- Clock-pin slew at `scan_lockup_7_1/CLK` (98.4 ps at TT against 60).
-- Core clock skew on the routed tree, 88.7 ps at SS against 80, and shift's insertion delay,
-  387.2 ps routed in r06 and 355.0 ps on r07's tree with `scan_clk` beside the clock control (the
-  scan gate and the trunk are where the last 5 ps are to be found).
-- No single `make signoff` has yet run from a clean checkout to the end: r06's later stages ran by
-  hand on a build whose keys predate the committed flow. A clean run takes about six hours at this
-  size (detailed routing about four).
+  now held to six rows, tried on a floorplan). M4.S.2 is listed with a reason that starts with
+  'tool:': the kit's SRAM abstracts draw 80 of their 314 signal pins 24 nm from their own supply
+  stripe on the same M4 track (320 such gaps in the 12 SRAMs), and the GDS keeps the SRAMs' LEF
+  pins, so the deck marks each gap inside the black box. All 8 of r06's markers lie at such gaps;
+  `make check-final-sram-gaps` (scripts/sram_pin_gaps.py) stands in, failing on any M4.S.2 marker
+  elsewhere. A `signoff run --only lvs` on a GDS of r06 streamed without the SRAMs' pins passed
+  too (the command takes a black box as its LEF pins); the GDS keeps them so that the deck sees
+  the wires' spacing to them.
+- Clock-pin slew at `scan_lockup_7_1/CLK` (98.4 ps at TT against 60 in r06): the latch hung on a
+  net driven from 122 um away. The scan stitch now places each lockup latch at its launching flop
+  and the tree stage lifts it only where the driver ahead is within 50 um (in r11's tree too); the
+  ECO's rule step moves such a latch on a database built before that.
+- Core clock skew on the routed tree, 88.7 ps at SS against 80 in r06, and shift's insertion
+  delay: 387.2 ps routed in r06; on r10's tree (placement estimate) 355.8 ps against 350, where the
+  latest leaf is the falling edge at lockup latch `scan_lockup_7_0` and every flop and SRAM clock
+  pin is at 349.1 ps or less.
 - The design has 2.7 times the planned 50,000 cells (records r01 and r02); the `size` check's
   ceiling of 1.5 times the locked 100,000 holds (122,478 synthesized).
 - `make ci` runs an RTL half and a layout half side by side and leaves out detailed placement.
-  The landed CI of commit ecd01fe passed in 1,070 s (17.8 minutes), inside the aim of 20; `.ci/run`
-  on a fresh clone of commit 5e66660 with an empty home passed in 19 min 17 s beside a four-thread
-  run.
+  The landed CI of commit ecd01fe passed in 1,070 s (17.8 minutes), inside the aim of 20; the
+  landed CI of commit 7fe4c4d took 1,181 s. `make ci THREADS=4 CI_RTL_THREADS=3` on a fresh clone
+  of commit 6368b6d with an empty home passed in about 26 minutes beside an eight-thread run.
 
 ## Use
 
@@ -119,7 +139,10 @@ inside the macros' keep-outs), which it judges on the placed and final databases
 `global-route`, `route`, `eco`, `finish` and `gds` are its stages), runs `signoff run
 signoff/icefall_sync.toml` in every mode and corner, and then the project's own checks on the final
 database: the floorplan and scan check with the placed utilization, the clock report with extracted
-parasitics, the SLVT share, the four-state reset simulation and the scan shift through every chain.
+parasitics, the SLVT share, the four-state reset simulation, the scan shift through every chain,
+and the SRAM pin-gap check that stands in for the drc item listed with a 'tool:' reason (with its
+bad input). Global routing runs two sessions, one corner each: routing with setup and hold
+repair at SS (`flow/global_route.tcl`), then hold repair at FF (`flow/grt_hold.tcl`).
 `FINISH_IN=9_route.odb` finishes without the ECO stage, and `ECO_RULES_ONLY=1` stops the ECO stage after its rule step. `make signoff SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, which the sign-off command writes from a whole run and its `record` check compares with later runs. `make reports` times the placed database in
 every mode at both corners, and `make clock-report` reports insertion delay and skew per clock,
 mode and corner.
