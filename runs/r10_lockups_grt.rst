@@ -22,6 +22,13 @@ leaf net whose driver stands 60.0 um away, and left ``scan_lockup_7_3`` (91.3 um
 no net of its tree having a nearer driver. Its detailed route was stopped in pin access: it would
 have needed about 37 GB beside r09's detailed route.
 
+The ECO's first timing round (acquire, SS, setup and hold) was run on r06's database after the
+rule step, up to its detailed route, which a stub replaced (``build/eco_test``, four threads): the
+extracted timing read -20.2 ps of setup and -13.5 ps of hold (sign-off: -20.2 and -15.4 at SS);
+the repair resized 3 cells and inserted 1 hold buffer, and the estimate before routing read +5.8
+ps and +6.1 ps, with 9 nets to be routed again. The round's code path had not run on a routed
+database before; its detailed route was not run.
+
 2. Clock Report of the Tree
 ===========================
 
