@@ -53,8 +53,8 @@ the placement estimate: the global route's repair ran at SS only.
 This run was started with ``MALLOC_ARENA_MAX=2`` in its environment, to see whether the detailed
 router's 36 GB (r06) came from per-thread allocation arenas. It made the router slower: after 43
 minutes its pin access had reached 40,000 of about 83,000 instance groups at 450 to 520% CPU,
-where r06's whole pin access took 16 minutes at eight threads. The run was stopped there; the
-flow sets no such variable.
+where r06's whole pin access took 16 minutes at eight threads and r11's, without the variable,
+12 min 51 s. The run was stopped there; the flow sets no such variable.
 
 4. Open
 =======

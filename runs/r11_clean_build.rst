@@ -36,10 +36,16 @@ resized) and 2 hold buffers; after legalization and rerouting, setup stood at +0
 legalization again took about 19 ps of the margin. The FF session inserted 992 hold buffers. The
 global-route session took about 15 minutes and the FF session 3.
 
+The project's checks on the placed database and its netlist (``6_placed``), run by their scripts
+beside the routing: the scan shift passes through all eight chains (2,479 flops in seven, 2,476
+in the last); the SLVT share is 0.7% (863 of 130,649 cells); the floorplan and scan check passes
+(898 items; utilization 53.0% at floorplan and 59.7% placed).
+
 2. Detailed Routing
 ===================
 
-Started at 20:45 at eight threads.
+Started at 20:45 at eight threads. Pin access took 12 min 51 s (r06: 16 min 26 s). Memory rose
+to 28.6 GB in the first 13 minutes of the first iteration.
 
 3. Open
 =======
