@@ -30,6 +30,7 @@ Area is the core outline. A dash marks a figure that the stage does not produce.
    r10   4e0b768    tree      0.0      0         +9.1     -         -     -            243.8 x 162.5
    r11   4e0b768    tree      0.0      0         +9.1     -         -     -            243.8 x 162.5
    r11   4e0b768    groute    +0.8     0         +10.0    0         -     137,616      243.8 x 162.5
+   r12   4e0b768    tree      0.0      0         +9.1     -         -     -            243.8 x 162.5
    ===== ========== ========= ======== ========= ======== ========= ===== ============ ==================
 
 Commit is that of the RTL. r03 stopped after the clock tree, before repair, with both corners in
@@ -42,7 +43,8 @@ clean build of the flow of commit ecd01fe to the repaired tree, with ``scan_clk`
 control; its global route was stopped during its repair. r08 tries the scan-enable repair, the
 port buffers and the grid's via arrays up to the repaired tree. r09 is a clean build of commit
 7fe4c4d and r11 one of commit 6368b6d; r10 tries the lockup-latch changes on r09's global
-placement. Their global-route rows give setup at SS with the global routes' estimate; r09's hold
+placement, and r12 the lockup latches two levels up their tree on r10's placed database. Their
+global-route rows give setup at SS with the global routes' estimate; r09's hold
 is at SS (its global route repaired at SS alone), r11's at FF after its FF session (+8.0 ps at SS). r06's sign-off rows come from the whole
 sign-off run on its final database (extracted parasitics, propagated clocks), after the ECO's rule
 step; its DRC column is the router's markers, and its utilization the final one. The records are the files named after
