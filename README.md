@@ -30,7 +30,8 @@ commit ecd01fe to the repaired tree. Later commits change detailed placement (sc
 port buffers) and the grid's via arrays, so a clean build differs from r06 from the floorplan on.
 r09 is a clean build of commit 7fe4c4d through global routing, r10 a trial of the lockup-latch and
 global-route changes on r09's global placement (build folder `build/r10test`), and r11 a clean
-build of commit 6368b6d (records in [runs/](runs/)). The bench, mutant and coverage figures come
+build of commit 6368b6d, and r12 a trial of the lockup latches two levels up their tree on r10's
+placed database (records in [runs/](runs/)). The bench, mutant and coverage figures come
 from r06's sign-off run.
 
 | Target | Specification | Measured | Run |
@@ -39,7 +40,7 @@ from r06's sign-off run.
 | Setup, track, SS | 0 ps | +198.3 ps | r06 sign-off |
 | Setup, shift, SS | 0 ps | -1,396.5 ps on 465 endpoints, all from `scan_en` (unrepaired scan-enable nets; fix committed) | r06 sign-off |
 | Hold | 0 ps at SS and FF | -19.4 ps at FF (29 endpoints), -15.4 ps at SS (`scan_in[7]`), in every mode | r06 sign-off |
-| Insertion delay | 350 ps; 420 ps for `clk_core` leaves in acquire and track | routed: `clk_core` max 349.3 ps in acquire, 372.6 ps in track, 387.2 ps in shift against 350 (SS, extracted); on r07's tree with the moved `scan_clk` pin, 355.0 ps in shift (placement estimate); on r10's tree 355.8 ps in shift, at lockup latch `scan_lockup_7_0`'s falling edge (every flop and SRAM clock pin at 349.1 ps or less); every other clock under 350 | r06 own check, r07, r10 |
+| Insertion delay | 350 ps; 420 ps for `clk_core` leaves in acquire and track | routed: `clk_core` max 349.3 ps in acquire, 372.6 ps in track, 387.2 ps in shift against 350 (SS, extracted); on r07's tree with the moved `scan_clk` pin, 355.0 ps in shift (placement estimate); on r10's tree 355.8 ps in shift, at lockup latch `scan_lockup_7_0`'s falling edge; with the latches two levels up (r12), 349.1 ps in shift and 351.9 ps in acquire, at an SRAM clock pin (placement estimate); every other clock under 350 | r06 own check, r07, r10, r12 |
 | Skew per domain, rate modes | 80 ps | routed: `clk_core` 88.7 ps at SS, 74.0 ps at FF (extracted); r07's tree 54.2 ps at SS (placement estimate) | r06 own check, r07 |
 | Clock-pin slew | 60 ps at TT (kit limit) | 98.4 ps at `scan_lockup_7_1/CLK`, one of 19,847 pins | r06 sign-off |
 | SLVT share | at most 32% of cells | 2.7% (3,662 of 134,319 cells) | r06 final |
@@ -110,8 +111,10 @@ The verdict is SIGNOFF FAIL. Open work, with every miss in [signoff/pending](sig
   ECO's rule step moves such a latch on a database built before that.
 - Core clock skew on the routed tree, 88.7 ps at SS against 80 in r06, and shift's insertion
   delay: 387.2 ps routed in r06; on r10's tree (placement estimate) 355.8 ps against 350, where the
-  latest leaf is the falling edge at lockup latch `scan_lockup_7_0` and every flop and SRAM clock
-  pin is at 349.1 ps or less.
+  latest leaf is the falling edge at lockup latch `scan_lockup_7_0`. The tree stage now lifts a
+  lockup latch up to two levels (commit 4b5d41c): on r12's tree shift reads 349.1 ps and the
+  `clk_core` skew 54.3 ps at SS (placement estimate), with 0.9 ps to spare before routing. r11
+  was started before that commit and keeps the one-level lift.
 - The design has 2.7 times the planned 50,000 cells (records r01 and r02); the `size` check's
   ceiling of 1.5 times the locked 100,000 holds (122,478 synthesized).
 - `make ci` runs an RTL half and a layout half side by side and leaves out detailed placement.
