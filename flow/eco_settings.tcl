@@ -26,5 +26,9 @@ set eco_spacing_only_rules {clock_trunk}
 set eco_access_retries 4
 
 # A lockup latch on a clock net whose driver stands farther than this (um)
-# moves to the net of its tree with the nearest driver (flow/eco.tcl says why)
-set lockup_relink_um 50
+# moves to the net of its tree with the nearest driver (flow/eco.tcl says
+# why). r06's scan_lockup_7_1, 122 um from its driver, had 98.4 ps of clock
+# slew at TT; its scan_lockup_7_3, 91.3 um away, met the limit. At 50 um, r11's
+# rule step moved scan_lockup_7_3 (83.8 um, on the leaf net where the tree
+# stage had kept it) and so paid for a detailed route of the whole block.
+set lockup_relink_um 100
