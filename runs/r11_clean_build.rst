@@ -44,12 +44,36 @@ in the last); the SLVT share is 0.7% (863 of 130,649 cells); the floorplan and s
 2. Detailed Routing
 ===================
 
-Started at 20:45 at eight threads. Pin access took 12 min 51 s (r06: 16 min 26 s). Memory rose
-to 28.6 GB in the first 13 minutes of the first iteration.
+Started at 20:45 at eight threads, beside four-thread trials. Pin access took 12 min 51 s (r06:
+16 min 26 s). The router ended with no violation after five iterations, in 2 h 3 min, at 38.9 GB
+at its peak (r06: 33 markers left after 20 iterations, 4 h 41 min, 41.6 GB).
+
+.. table:: Detailed routing, violations after each iteration
+
+   ========= ============ ============ =============
+   Iteration r11          r06          r11 elapsed
+   ========= ============ ============ =============
+   0         27,708       29,549       44 min 44 s
+   1         2,204        2,698        55 min 13 s
+   2         1,037        1,182        16 min 26 s
+   3         3            173          6 min 30 s
+   4         0            106          7 s
+   ========= ============ ============ =============
+
+3. ECO Stage
+============
+
+Its first start, on commit 6368b6d, moved lockup latch ``scan_lockup_7_3`` in the rule step (83.8
+um from its leaf driver, over the 50 um then set) and began a detailed route of the whole block;
+it was stopped after three minutes. With the relink bound at 100 um (commit 70f0f1c, which also
+keeps main's tree stage at 6368b6d's, so that every stage key through routing is unchanged), the
+clone took main and ``make signoff`` went on from the ECO stage: the rule step found nothing to
+change. The session ended during the ECO's timing rounds (section 4 of this record is written
+when the run goes on).
 
 3. Open
 =======
 
-- Detailed routing, the ECO stage, fill, the final database, the GDS, the whole sign-off run and
-  the project's checks on the final database: ``make signoff THREADS=8`` in this build takes the
-  run on from its detailed routing.
+- The ECO's timing rounds, fill, the final database, the GDS, the whole sign-off run and the
+  project's checks on the final database: ``make signoff THREADS=8`` in this build takes the run
+  on from its ECO stage.

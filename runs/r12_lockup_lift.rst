@@ -24,4 +24,5 @@ its five repair rounds and ``make clock-report``, at four threads, beside r11's 
 
 - The margin in shift is 0.9 ps on the placement estimate; routed and extracted, r06's tree read
   about 30 ps more. r11, already in detailed routing, carries the one-level lift of commit
-  e8cfb6c.
+  e8cfb6c, and commit 70f0f1c holds this change back until r11 is through, so that main's stages
+  up to routing equal r11's.

@@ -30,6 +30,7 @@ Area is the core outline. A dash marks a figure that the stage does not produce.
    r10   4e0b768    tree      0.0      0         +9.1     -         -     -            243.8 x 162.5
    r11   4e0b768    tree      0.0      0         +9.1     -         -     -            243.8 x 162.5
    r11   4e0b768    groute    +0.8     0         +10.0    0         -     137,616      243.8 x 162.5
+   r11   4e0b768    droute    -        -         -        -         0     -            243.8 x 162.5
    r12   4e0b768    tree      0.0      0         +9.1     -         -     -            243.8 x 162.5
    ===== ========== ========= ======== ========= ======== ========= ===== ============ ==================
 

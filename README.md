@@ -40,7 +40,7 @@ from r06's sign-off run.
 | Setup, track, SS | 0 ps | +198.3 ps | r06 sign-off |
 | Setup, shift, SS | 0 ps | -1,396.5 ps on 465 endpoints, all from `scan_en` (unrepaired scan-enable nets; fix committed) | r06 sign-off |
 | Hold | 0 ps at SS and FF | -19.4 ps at FF (29 endpoints), -15.4 ps at SS (`scan_in[7]`), in every mode | r06 sign-off |
-| Insertion delay | 350 ps; 420 ps for `clk_core` leaves in acquire and track | routed: `clk_core` max 349.3 ps in acquire, 372.6 ps in track, 387.2 ps in shift against 350 (SS, extracted); on r07's tree with the moved `scan_clk` pin, 355.0 ps in shift (placement estimate); on r10's tree 355.8 ps in shift, at lockup latch `scan_lockup_7_0`'s falling edge; with the latches two levels up (r12), 349.1 ps in shift and 351.9 ps in acquire, at an SRAM clock pin (placement estimate); every other clock under 350 | r06 own check, r07, r10, r12 |
+| Insertion delay | 350 ps; 420 ps for `clk_core` leaves in acquire and track | routed: `clk_core` max 349.3 ps in acquire, 372.6 ps in track, 387.2 ps in shift against 350 (SS, extracted); on r07's tree with the moved `scan_clk` pin, 355.0 ps in shift (placement estimate); on r10's tree 355.8 ps in shift, at lockup latch `scan_lockup_7_0`'s falling edge; with the latches two levels up (r12, held back), 349.1 ps in shift and 351.9 ps in acquire, at an SRAM clock pin (placement estimate); every other clock under 350 | r06 own check, r07, r10, r12 |
 | Skew per domain, rate modes | 80 ps | routed: `clk_core` 88.7 ps at SS, 74.0 ps at FF (extracted); r07's tree 54.2 ps at SS (placement estimate) | r06 own check, r07 |
 | Clock-pin slew | 60 ps at TT (kit limit) | 98.4 ps at `scan_lockup_7_1/CLK`, one of 19,847 pins | r06 sign-off |
 | SLVT share | at most 32% of cells | 2.7% (3,662 of 134,319 cells) | r06 final |
@@ -82,17 +82,18 @@ The verdict is SIGNOFF FAIL. Open work, with every miss in [signoff/pending](sig
 - No single `make signoff` has yet run from a clean checkout to the end. r06's later stages ran by
   hand on a build whose keys predate the committed flow. r09 ([runs/r09_clean_build.rst](runs/r09_clean_build.rst)),
   a clean build of commit 7fe4c4d, reached global routing and was stopped early in detailed
-  routing; r11 ([runs/r11_clean_build.rst](runs/r11_clean_build.rst)), a clean build of commit
-  6368b6d, is the run to be taken on from its detailed routing. Detailed routing alone takes
-  about four and a half hours at this size at eight threads (r06), and each ECO round that
-  repairs anything pays for another detailed route of about two hours, so a whole run spans more
-  than one working session; the stages are content-keyed, so `make signoff` takes a stopped run on
-  from its last finished stage.
+  routing. r11 ([runs/r11_clean_build.rst](runs/r11_clean_build.rst)), a clean build of commit
+  6368b6d, routed with no violation in 2 h 3 min (five iterations; r06 left 33 markers after 20
+  iterations in 4 h 41 min) and stopped in its ECO stage; it is taken on from there (`make
+  signoff THREADS=8` in its build: the stages are content-keyed, and main's keyed files through
+  routing equal its commit's). Each ECO round that repairs anything pays for a detailed route of
+  the whole block (r06's rule step: 2 h 10 min), so a whole run spans more than one working
+  session.
 - Shift setup (-1.397 ns in r06) and the electrical check's slew and capacitance: the scan-enable
   nets were never repaired in r06, because the flow's acquire constraints hold `scan_en` and
   `scan_mode` at 0 and the timer gives a constant net no slew. Electrical repair now lifts that
   case analysis, and detailed placement buffers every data port, clock ports aside (42 met logic
-  directly in r06); both ran in r09 and r11, not yet through routing.
+  directly in r06); both ran in r09 and r11 (r11 routed, not yet through sign-off).
 - Acquire setup (-20.2 ps, 2 endpoints) and hold (-19.4 ps at FF, 29 endpoints; -15.4 ps at SS)
   in r06. Global routing now repairs setup to a margin of 20 ps and hold to 10 ps at SS, then hold
   to 10 ps at FF in a session of its own, so that the ECO's rounds find little to repair.
@@ -111,10 +112,10 @@ The verdict is SIGNOFF FAIL. Open work, with every miss in [signoff/pending](sig
   ECO's rule step moves such a latch on a database built before that.
 - Core clock skew on the routed tree, 88.7 ps at SS against 80 in r06, and shift's insertion
   delay: 387.2 ps routed in r06; on r10's tree (placement estimate) 355.8 ps against 350, where the
-  latest leaf is the falling edge at lockup latch `scan_lockup_7_0`. The tree stage now lifts a
-  lockup latch up to two levels (commit 4b5d41c): on r12's tree shift reads 349.1 ps and the
-  `clk_core` skew 54.3 ps at SS (placement estimate), with 0.9 ps to spare before routing. r11
-  was started before that commit and keeps the one-level lift.
+  latest leaf is the falling edge at lockup latch `scan_lockup_7_0`. Lifting a lockup latch up to
+  two levels (commit 4b5d41c, run r12) gave 349.1 ps in shift and 54.3 ps of `clk_core` skew at
+  SS (placement estimate), with 0.9 ps to spare before routing; it is held back (commit 70f0f1c)
+  until r11, which keeps the one-level lift, is through.
 - The design has 2.7 times the planned 50,000 cells (records r01 and r02); the `size` check's
   ceiling of 1.5 times the locked 100,000 holds (122,478 synthesized).
 - `make ci` runs an RTL half and a layout half side by side and leaves out detailed placement.
