@@ -68,8 +68,12 @@ um from its leaf driver, over the 50 um then set) and began a detailed route of 
 it was stopped after three minutes. With the relink bound at 100 um (commit 70f0f1c, which also
 keeps main's tree stage at 6368b6d's, so that every stage key through routing is unchanged), the
 clone took main and ``make signoff`` went on from the ECO stage: the rule step found nothing to
-change. The session ended during the ECO's timing rounds (section 4 of this record is written
-when the run goes on).
+change. The first timing round's extraction (acquire, SS) read -72.8 ps of setup on 80
+endpoints and +20.9 ps of hold on the routed database, against +0.8 ps and +8.0 ps at global
+route; the cause is not traced yet (the FF session's 992 hold buffers, which no SS session timed
+after them, are one suspect). Its repair resized 21 cells (16 threshold-voltage swaps, 5 up) to
++24.1 ps in its own view, 17 cells changed and 36 nets to be routed again; the run was stopped in
+that round's detailed route, at the end of the working session.
 
 3. Open
 =======
@@ -77,3 +81,4 @@ when the run goes on).
 - The ECO's timing rounds, fill, the final database, the GDS, the whole sign-off run and the
   project's checks on the final database: ``make signoff THREADS=8`` in this build takes the run
   on from its ECO stage.
+- The setup lost between global route (+0.8 ps) and the extracted routed database (-72.8 ps).

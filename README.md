@@ -84,7 +84,9 @@ The verdict is SIGNOFF FAIL. Open work, with every miss in [signoff/pending](sig
   a clean build of commit 7fe4c4d, reached global routing and was stopped early in detailed
   routing. r11 ([runs/r11_clean_build.rst](runs/r11_clean_build.rst)), a clean build of commit
   6368b6d, routed with no violation in 2 h 3 min (five iterations; r06 left 33 markers after 20
-  iterations in 4 h 41 min) and stopped in its ECO stage; it is taken on from there (`make
+  iterations in 4 h 41 min) and stopped in its ECO stage, whose first round read -72.8 ps of
+  setup on the extracted routed database (+0.8 ps at global route; cause not traced) and was
+  routing a repair of 21 resized cells; it is taken on from there (`make
   signoff THREADS=8` in its build: the stages are content-keyed, and main's keyed files through
   routing equal its commit's). Each ECO round that repairs anything pays for a detailed route of
   the whole block (r06's rule step: 2 h 10 min), so a whole run spans more than one working
