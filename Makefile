@@ -269,7 +269,7 @@ check-clock-report-bad: $(CLOCK_ODB)
 # =============================================================================
 
 ROUTE_SETTINGS := flow/settings.tcl flow/route_settings.tcl
-GRT_KEY    := $(call content_key,global_route,$(REPAIR5_KEY) $(ROUTE_SETTINGS) flow/global_route.tcl flow/grt_hold.tcl,)
+GRT_KEY    := $(call content_key,global_route,$(REPAIR5_KEY) $(ROUTE_SETTINGS) flow/global_route.tcl flow/grt_hold.tcl flow/grt_setup.tcl,)
 DRT_KEY    := $(call content_key,detail_route,$(GRT_KEY) flow/detail_route.tcl,)
 ECO_KEY    := $(call content_key,eco,$(DRT_KEY) flow/eco.tcl flow/eco_settings.tcl,)
 FINISH_IN  ?= 10_eco.odb
@@ -280,12 +280,14 @@ GDS_KEY    := $(call content_key,gds,$(FINISH_KEY) flow/stream_gds.py,)
 
 global-route: $(BUILD)/8_global_route.odb
 
-# Global routing with setup and hold repair at SS, then hold repair at FF in
-# a session of its own
+# Global routing with setup and hold repair at SS, then hold repair at FF and
+# setup repair at SS again (hold buffers held), each in a session of its own
 $(BUILD)/8_global_route.odb: $(GRT_KEY) | $(BUILD)/7_cts.odb
 	$(OPENROAD) -log $(BUILD)/logs/8_global_route.log flow/global_route.tcl
 	$(OPENROAD) -log $(BUILD)/logs/8_2_grt_hold.log flow/grt_hold.tcl
-	grep -h -E '^SUMMARY|overflow' $(BUILD)/logs/8_global_route.log $(BUILD)/logs/8_2_grt_hold.log | tail -6
+	$(OPENROAD) -log $(BUILD)/logs/8_3_grt_setup.log flow/grt_setup.tcl
+	grep -h -E '^SUMMARY|overflow' $(BUILD)/logs/8_global_route.log $(BUILD)/logs/8_2_grt_hold.log \
+	  $(BUILD)/logs/8_3_grt_setup.log | tail -8
 
 route: $(BUILD)/9_route.odb
 

@@ -395,32 +395,43 @@ foreach iterm $hung_clocks root_name $hung_roots {
 # =============================================================================
 
 # They open on the falling edge, which reaches the leaves about 40 ps after
-# the rising one at the slow corner, so each moves from its leaf net to the
-# net ahead of that net's buffer, where that net's driver is near. r06 lifted
-# scan_lockup_7_1 onto a net whose driver stood 122 um away, and its clock
-# pin had 98.4 ps of slew at TT against the kit's 60: a latch whose new
-# driver would stand farther than lockup_lift_um stays on its leaf net.
-set lockup_lift_um 50
-set lifted 0
+# the rising one at the slow corner, so each moves from its leaf net up its
+# tree, through the tree's buffers, by up to lockup_lift_levels levels, where
+# each new driver is near. r06 lifted scan_lockup_7_1 onto a net whose driver
+# stood 122 um away, and its clock pin had 98.4 ps of slew at TT against the
+# kit's 60: a latch stops where the next driver would stand farther than
+# lockup_lift_um. One level left scan_lockup_7_0's falling edge at 355.8 ps
+# in shift at SS (r10), the latest clk_core leaf, against 350.
+set lockup_lift_um     50
+set lockup_lift_levels 2
+set lifted {}
 set kept {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $lockup_cell} continue
   set clock_pin [$inst findITerm CLK]
-  set driver [[$clock_pin getNet] getFirstOutput]
-  if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} continue
-  set parent [[[$driver getInst] findITerm A] getNet]
-  lassign [driver_location $parent] found px py
   lassign [$clock_pin getAvgXY] found lx ly
-  set distance [expr {(abs($px - $lx) + abs($py - $ly)) / 1000.0}]
-  if {$distance > $lockup_lift_um} {
-    lappend kept "[$inst getName] ([format %.1f $distance] um)"
-    continue
+  set levels 0
+  while {$levels < $lockup_lift_levels} {
+    set driver [[$clock_pin getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} break
+    set parent [[[$driver getInst] findITerm A] getNet]
+    lassign [driver_location $parent] found px py
+    if {!$found} {
+      lappend kept "[$inst getName] (a port ahead)"
+      break
+    }
+    set distance [expr {(abs($px - $lx) + abs($py - $ly)) / 1000.0}]
+    if {$distance > $lockup_lift_um} {
+      lappend kept "[$inst getName] ([format %.1f $distance] um)"
+      break
+    }
+    $clock_pin disconnect
+    $clock_pin connect $parent
+    incr levels
   }
-  $clock_pin disconnect
-  $clock_pin connect $parent
-  incr lifted
+  lappend lifted "[$inst getName] $levels"
 }
-puts "Lockup latches: $lifted one level up their tree; kept on their leaf net, the driver ahead too far: [join $kept {, }]"
+puts "Lockup latches, levels lifted: [join $lifted {, }]; stopped where the next driver stood too far or was a port: [join $kept {, }]"
 
 # =============================================================================
 # SLVT clock path

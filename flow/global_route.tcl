@@ -8,7 +8,8 @@ source flow/route_settings.tcl
 # clock's fast-corner latency takes the slow corner's delay up to its source,
 # and r10's first try, with both, read -98.8 ps of hold at global route
 # against +17.2 at SS alone. FF hold is repaired in a session of its own
-# (grt_hold.tcl).
+# (grt_hold.tcl), and setup again at SS after it, with the hold buffers held
+# (grt_setup.tcl).
 set ::env(CORNER) slow
 source flow/load.tcl
 

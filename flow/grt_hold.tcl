@@ -62,4 +62,4 @@ summary repaired
 report_checks -path_delay min -group_path_count 10 -format end -digits 1
 
 global_connect
-write_db $build/8_global_route.odb
+write_db $build/8_2_global_route.odb
