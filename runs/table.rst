@@ -31,7 +31,10 @@ Area is the core outline. A dash marks a figure that the stage does not produce.
    r11   4e0b768    tree      0.0      0         +9.1     -         -     -            243.8 x 162.5
    r11   4e0b768    groute    +0.8     0         +10.0    0         -     137,616      243.8 x 162.5
    r11   4e0b768    droute    -        -         -        -         0     -            243.8 x 162.5
+   r11   4e0b768    eco       -72.8    -2.27     +0.8     -         0     -            243.8 x 162.5
+   r11   4e0b768    signoff   +24.2    0         -4.4     -         0     137,616      243.8 x 162.5
    r12   4e0b768    tree      0.0      0         +9.1     -         -     -            243.8 x 162.5
+   r13   4e0b768    tree      0.0      0         +9.1     -         -     -            243.8 x 162.5
    ===== ========== ========= ======== ========= ======== ========= ===== ============ ==================
 
 Commit is that of the RTL. r03 stopped after the clock tree, before repair, with both corners in
@@ -48,8 +51,12 @@ placement, and r12 the lockup latches two levels up their tree on r10's placed d
 global-route rows give setup at SS with the global routes' estimate; r09's hold
 is at SS (its global route repaired at SS alone), r11's at FF after its FF session (+8.0 ps at SS). r06's sign-off rows come from the whole
 sign-off run on its final database (extracted parasitics, propagated clocks), after the ECO's rule
-step; its DRC column is the router's markers, and its utilization the final one. The records are the files named after
-each run in this folder.
+step; its DRC column is the router's markers, and its utilization the final one. r11's ECO row gives the extracted
+routed database at SS ahead of the ECO's repair (TNS from its repair log) and the FF hold that its
+second round read; its sign-off row comes from its whole sign-off run (hold: shift at FF, to
+``scan_out[7]``; setup: acquire at SS), with its final cells. r13 is a clean build of commit afb4a59
+(three global-route sessions, lockup latches up to two levels). The records are the files named
+after each run in this folder.
 
 The worst setup and hold of each mode at both corners are given below, in ps, with utilization
 (cells, taps and macros over the core) at floorplan and after placement repair. The r01 placed
@@ -72,4 +79,7 @@ utilization was measured on a repeat of r01 with the same RTL and flow.
    r06   acquire -20.2      -15.4     +188.0     -19.4     53.0%        61.6%
    r06   track   +198.3     -15.4     +312.6     -19.4
    r06   shift   -1396.5    -14.7     -1198.8    -19.4
+   r11   acquire +24.2      +21.2     +203.5     +0.8      53.0%        62.3%
+   r11   track   +277.1     +21.2     +365.2     +0.8
+   r11   shift   +310.0     +21.2     +646.6     -4.4
    ===== ======= ========== ========= ========== ========= ============ ==============
