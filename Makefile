@@ -205,7 +205,7 @@ picture: $(PICTURE_ODB)
 # =============================================================================
 
 CTS_KEY     := $(call content_key,cts,$(DETAIL_KEY) flow/cts.tcl $(CONSTRAINTS),)
-REPAIR1_KEY := $(call content_key,repair1,$(CTS_KEY) flow/repair.tcl,acquire slow setup)
+REPAIR1_KEY := $(call content_key,repair1,$(CTS_KEY) flow/repair.tcl,acquire slow design setup)
 REPAIR2_KEY := $(call content_key,repair2,$(REPAIR1_KEY) flow/repair.tcl,acquire fast hold)
 REPAIR3_KEY := $(call content_key,repair3,$(REPAIR2_KEY) flow/repair.tcl,shift fast hold)
 REPAIR4_KEY := $(call content_key,repair4,$(REPAIR3_KEY) flow/repair.tcl,shift slow hold)
@@ -230,7 +230,7 @@ repair_round = REPAIR_IN=$(1) REPAIR_OUT=$(2) MODE=$(3) CORNER=$(4) REPAIR="$(5)
   $(OPENROAD) -log $(BUILD)/logs/$(basename $(2)).log flow/repair.tcl
 
 $(BUILD)/7_2_setup.odb: $(REPAIR1_KEY) | $(BUILD)/7_1_tree.odb
-	$(call repair_round,7_1_tree.odb,7_2_setup.odb,acquire,slow,setup)
+	$(call repair_round,7_1_tree.odb,7_2_setup.odb,acquire,slow,design setup)
 
 $(BUILD)/7_3_hold.odb: $(REPAIR2_KEY) | $(BUILD)/7_2_setup.odb
 	$(call repair_round,7_2_setup.odb,7_3_hold.odb,acquire,fast,hold)
@@ -280,14 +280,18 @@ GDS_KEY    := $(call content_key,gds,$(FINISH_KEY) flow/stream_gds.py,)
 
 global-route: $(BUILD)/8_global_route.odb
 
-# Global routing with setup and hold repair at SS, then hold repair at FF and
-# setup repair at SS again (hold buffers held), each in a session of its own
+# Global routing with slew, capacitance, setup and hold repair at SS, then
+# hold repair at FF in acquire and in shift, and setup repair at SS again
+# (hold buffers held), each in a session of its own
 $(BUILD)/8_global_route.odb: $(GRT_KEY) | $(BUILD)/7_cts.odb
 	$(OPENROAD) -log $(BUILD)/logs/8_global_route.log flow/global_route.tcl
-	$(OPENROAD) -log $(BUILD)/logs/8_2_grt_hold.log flow/grt_hold.tcl
-	$(OPENROAD) -log $(BUILD)/logs/8_3_grt_setup.log flow/grt_setup.tcl
+	GRT_HOLD_MODE=acquire GRT_HOLD_IN=8_1_global_route.odb GRT_HOLD_OUT=8_2_global_route.odb \
+	  $(OPENROAD) -log $(BUILD)/logs/8_2_grt_hold.log flow/grt_hold.tcl
+	GRT_HOLD_MODE=shift GRT_HOLD_IN=8_2_global_route.odb GRT_HOLD_OUT=8_3_global_route.odb \
+	  $(OPENROAD) -log $(BUILD)/logs/8_3_grt_hold_shift.log flow/grt_hold.tcl
+	$(OPENROAD) -log $(BUILD)/logs/8_4_grt_setup.log flow/grt_setup.tcl
 	grep -h -E '^SUMMARY|overflow' $(BUILD)/logs/8_global_route.log $(BUILD)/logs/8_2_grt_hold.log \
-	  $(BUILD)/logs/8_3_grt_setup.log | tail -8
+	  $(BUILD)/logs/8_3_grt_hold_shift.log $(BUILD)/logs/8_4_grt_setup.log | tail -10
 
 route: $(BUILD)/9_route.odb
 

@@ -76,9 +76,45 @@ set dbu  [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set row  [expr {round($row_height * $dbu)}]
 
+# =============================================================================
+# Clock port buffers
+# =============================================================================
+
+# clk_fast and scan_clk drive the scan muxes and the divider and fast gates
+# straight from their pins; sign-off's electrical check wants a buffer or
+# pad at each port that switches (r11: both unbuffered). clk_fast gets a
+# buffer of the trunk's kind, which takes all the port's loads and stands
+# first in the clock control's rows, at the corner beside the pin. In a
+# tree trial on r13's placed database (placement estimate, SS) it took the
+# latest clk_core leaf from 352.0 to 359.9 ps in acquire and from 376.0 to
+# 382.3 in track, against 420. scan_clk stays unbuffered: the same buffer
+# there took shift's latest clk_core leaf from 349.2 to 361.2 ps against 350
+# in that trial, and signoff/pending lists the port.
+# The other clock ports already drive only a root buffer of their trees.
+set port_buffer BUFx16f_ASAP7_75t_SL
+set port_buffers {}
+foreach port {clk_fast} {
+  set port_net [[$block findBTerm $port] getNet]
+  set loads [lmap iterm [$port_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set iterm
+  }]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer] ${port}_port_buf]
+  set buffered [odb::dbNet_create $block ${port}_buffered]
+  $buffered setSigType CLOCK
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $buffered
+  }
+  [$inst findITerm A] connect $port_net
+  [$inst findITerm Y] connect $buffered
+  lappend port_buffers $inst
+  puts "Clock port $port: buffer [$inst getName] takes its [llength $loads] loads"
+}
+
 # Packed in rows beside the clk_fast pin and legalized with the trunk
 set control_row_width 8.64
-set control {}
+set control $port_buffers
 foreach inst [$block getInsts] {
   if {[string match u_clock_ctrl.* [$inst getName]]} {
     lappend control $inst
@@ -366,6 +402,7 @@ proc driver_location {net} {
   return {0 0 0}
 }
 
+set sram_clock_buffer BUFx12f_ASAP7_75t_SL
 foreach iterm $hung_clocks root_name $hung_roots {
   set roots [list $root_name]
   if {[dict exists $replaced $root_name]} {
@@ -385,6 +422,27 @@ foreach iterm $hung_clocks root_name $hung_roots {
       set best $distance
       set nearest $leaf
     }
+  }
+  # An SRAM's clock pin (25 fF) on a leaf net took that leaf's slew over the
+  # kit's 60 ps at TT (r11: 62.7 ps at u_lane3.write_sum_im[22]/CLK, on the
+  # leaf of u_lane3.u_sums.u_ram). It gets a leaf buffer of its own instead,
+  # beside the pin, driven from the net above the nearest leaf buffer, so
+  # that it stands at the leaves' level of the tree.
+  set driver [$nearest getFirstOutput]
+  if {[[[$iterm getInst] getMaster] isBlock] && $driver ne "NULL"
+      && [string match clkbuf_* [[$driver getInst] getName]]} {
+    set parent [[[$driver getInst] findITerm A] getNet]
+    set name [regsub -all {[^A-Za-z0-9_]} [[$iterm getInst] getName] _]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_buffer] clkbuf_sram_$name]
+    $inst setLocation [expr {round($x)}] [expr {round($y)}]
+    $inst setPlacementStatus PLACED
+    set net [odb::dbNet_create $block clknet_sram_$name]
+    $net setSigType CLOCK
+    [$inst findITerm A] connect $parent
+    [$inst findITerm Y] connect $net
+    $iterm connect $net
+    puts "Clock pin [$iterm getName] on its own buffer [$inst getName], driven from [$parent getName] (the net above [$nearest getName], whose buffer stands [expr {$best / 1000.0}] um away)"
+    continue
   }
   $iterm connect $nearest
   puts "Clock pin [$iterm getName] on [$nearest getName], [expr {$best / 1000.0}] um from its buffer"

@@ -285,6 +285,12 @@ if {"setup" in $repair && [worst_slack -max] < 0} {
 if {"hold" in $repair && [worst_slack -min] < 0} {
   incr misses
 }
+set slew_misses [sta::max_slew_violation_count]
+set cap_misses  [sta::max_capacitance_violation_count]
+puts "ECO round: $slew_misses pins over the slew limit, $cap_misses over the capacitance limit"
+if {"design" in $repair && ($slew_misses || $cap_misses)} {
+  incr misses
+}
 if {!$misses} {
   puts "SUMMARY eco $mode $corner | no miss to repair | [string trim $setup] | [string trim $hold]"
   file copy -force $build/$input $build/$output
@@ -308,6 +314,16 @@ set crowded_cells [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7*}]
 set delay_cells   [get_lib_cells HB*_ASAP7*]
 set_dont_use $crowded_cells
 unset_dont_use $delay_cells
+# scan_en is free for repair_design alone (flow/repair.tcl says why)
+if {"design" in $repair} {
+  if {$mode ne "shift"} {
+    unset_case_analysis [get_ports scan_en]
+  }
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose
+  if {$mode ne "shift"} {
+    set_case_analysis 0 [get_ports scan_en]
+  }
+}
 if {"setup" in $repair} {
   repair_timing -setup -verbose
 }

@@ -2,15 +2,19 @@
 # eco_settings.tcl : rounds of the ECO stage on the routed database
 # -----------------------------------------------------------------------------
 
-# Each round: mode, corners and what is repaired (setup, hold or setup+hold).
-# One corner a round, as in the repair rounds after the tree: with both
-# corners in one session a divided or forwarded clock takes the slow corner's
-# latency up to its source at the fast corner too, and hold repair then pads
-# paths that a one-corner session (and sign-off) finds clean. A round without
-# a miss changes nothing and costs only its extraction.
+# Each round: mode, corners and what is repaired (setup, hold, design: slew
+# and capacitance, joined by +). One corner a round, as in the repair rounds
+# after the tree: with both corners in one session a divided or forwarded
+# clock takes the slow corner's latency up to its source at the fast corner
+# too, and hold repair then pads paths that a one-corner session (and
+# sign-off) finds clean. A round without a miss changes nothing and costs
+# only its extraction. Slew and capacitance are judged at SS, where they are
+# worst (r11: 74 slew misses at SS, 41 at TT, 17 at FF). Shift hold at FF
+# has a round of its own: r11's sign-off read -4.4 ps to scan_out[7] there.
 set eco_rounds {
-  acquire slow setup+hold
+  acquire slow setup+hold+design
   acquire fast hold
+  shift fast hold
 }
 
 # Hold margin of the ECO's hold repair, in ps

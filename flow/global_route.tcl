@@ -66,7 +66,7 @@ proc summary {label} {
   with_output_to_variable setup {report_worst_slack -max -digits 1}
   with_output_to_variable hold  {report_worst_slack -min -digits 1}
   with_output_to_variable total {report_tns -max -digits 1}
-  puts "SUMMARY global_route $label acquire slow | [string trim $setup] | [string trim $hold] | [string trim $total]"
+  puts "SUMMARY global_route $label acquire slow | [string trim $setup] | [string trim $hold] | [string trim $total] | slew [sta::max_slew_violation_count] cap [sta::max_capacitance_violation_count]"
 
   # Failing endpoints by unit, the top level of the register's name
   set units {}
@@ -92,6 +92,16 @@ report_checks -path_delay max -fields {slew cap fanout} -digits 1
 set crowded_cells [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7*}]
 set delay_cells   [get_lib_cells HB*_ASAP7*]
 set_dont_use $crowded_cells
+# Slew and capacitance on the routes' estimate, with the placement's
+# margins: the tree's repair rounds estimated wires from placement, and r11
+# had no repair_design after the tree at all (flow/repair.tcl says what it
+# kept to sign-off)
+puts "Slew and capacitance before repair: [sta::max_slew_violation_count] and [sta::max_capacitance_violation_count] pins over"
+# scan_en is free for this step alone (flow/repair.tcl says why)
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose
+set_case_analysis 0 [get_ports scan_en]
+puts "Slew and capacitance after repair: [sta::max_slew_violation_count] and [sta::max_capacitance_violation_count] pins over"
 repair_timing -setup -setup_margin $grt_setup_margin -verbose
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $grt_hold_margin -verbose

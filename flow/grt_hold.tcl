@@ -4,15 +4,21 @@
 
 # A session of its own, with the fast corner alone (global_route.tcl says
 # why). The estimates come from the global routes that the database keeps.
+# Environment: GRT_HOLD_MODE (acquire or shift), GRT_HOLD_IN and GRT_HOLD_OUT
+# (databases under BUILD). The Makefile runs it in acquire, then in shift:
+# r11 had no shift session after the tree's, and sign-off read -4.4 ps of
+# output hold at FF in shift, from u_clock_ctrl.u_want_slow_slow.q to
+# scan_out[7], where the tree stage's shift round had left it clean.
 source flow/settings.tcl
 source flow/route_settings.tcl
 set ::env(CORNER) fast
 source flow/load.tcl
 
-read_db $build/8_1_global_route.odb
+set mode $::env(GRT_HOLD_MODE)
+read_db $build/$::env(GRT_HOLD_IN)
 set_wire_models
 set ::clock_tree_built 1
-foreach file $mode_sdc(acquire) {
+foreach file $mode_sdc($mode) {
   read_sdc $file
 }
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $trunk_min_layer-$max_routing_layer
@@ -20,7 +26,7 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $trunk_m
 proc summary {label} {
   with_output_to_variable setup {report_worst_slack -max -digits 1}
   with_output_to_variable hold  {report_worst_slack -min -digits 1}
-  puts "SUMMARY grt_hold $label acquire fast | [string trim $setup] | [string trim $hold]"
+  puts "SUMMARY grt_hold $label $::mode fast | [string trim $setup] | [string trim $hold]"
 }
 
 estimate_parasitics -global_routing
@@ -55,11 +61,11 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus PLACED
   }
 }
-global_route -end_incremental -congestion_report_file $build/reports/8_congestion_hold.rpt
+global_route -end_incremental -congestion_report_file $build/reports/8_congestion_hold_$mode.rpt
 
 estimate_parasitics -global_routing
 summary repaired
 report_checks -path_delay min -group_path_count 10 -format end -digits 1
 
 global_connect
-write_db $build/8_2_global_route.odb
+write_db $build/$::env(GRT_HOLD_OUT)

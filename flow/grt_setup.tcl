@@ -3,9 +3,9 @@
 # -----------------------------------------------------------------------------
 
 # A session of its own, with the slow corner alone (global_route.tcl says
-# why), after flow/grt_hold.tcl. The fast corner's hold repair sees no slow
-# corner, so its delay cells may take setup that the slow corner needed: in
-# r11, hold buffer hold12278 (HB4xp67, 136.6 ps at SS) went in at
+# why), after flow/grt_hold.tcl's sessions in acquire and in shift. The fast
+# corner's hold repair sees no slow corner, so its delay cells may take
+# setup that the slow corner needed: in r11, hold buffer hold12278 (HB4xp67, 136.6 ps at SS) went in at
 # u_chan_est.g_bank[3].s1_re[8]/QN ahead of its whole fanout, and the SS
 # setup of the path to u_chan_est.g_bank[3].s2_re_cos_high[18] went from
 # +37.0 to -89.9 ps (placement estimate on the database before and after the
@@ -18,7 +18,7 @@ source flow/route_settings.tcl
 set ::env(CORNER) slow
 source flow/load.tcl
 
-read_db $build/8_2_global_route.odb
+read_db $build/8_3_global_route.odb
 set_wire_models
 set ::clock_tree_built 1
 foreach file $mode_sdc(acquire) {

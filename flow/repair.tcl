@@ -7,7 +7,8 @@
 #   REPAIR_IN, REPAIR_OUT  databases read and written (names under BUILD)
 #   MODE                   acquire, track or shift
 #   CORNER                 slow or fast: the only corner loaded
-#   REPAIR                 setup, hold, or "setup hold"
+#   REPAIR                 setup, hold, or both; "design" first repairs slew
+#                          and capacitance (repair_design)
 #
 # A forwarded clock's latency mixes the corners when both are loaded, which
 # gives the stream outputs false hold misses at the fast corner. Each round
@@ -45,8 +46,30 @@ set delay_cells   [get_lib_cells HB*_ASAP7*]
 set_dont_use $crowded_cells
 unset_dont_use $delay_cells
 
-# The clock network is the tree's: repair touches data paths only
+# The clock network is the tree's: repair touches data paths only.
+# The tree stage clones each unit clock gate at every tap that has its
+# leaves, and the clones share the gate's enable and scan_en: after the
+# placement's repair_design, so those nets gained loads that nothing
+# buffered. r11 kept them to sign-off: 74 pins over the slew limit at SS,
+# the worst u_cg_acquire.u_icg_t5/ENA at 662 ps against 320, and the enable's
+# NAND2 (_221477_) at 50.1 fF against 46.1.
 set hold_margin 10
+if {"design" in $repair} {
+  puts "Slew and capacitance before repair: [sta::max_slew_violation_count] and [sta::max_capacitance_violation_count] pins over"
+  # repair_design leaves alone a net that case analysis holds constant, and
+  # the functional modes hold scan_en low: on r14's first global route it
+  # left 50 pins of the scan-enable nets over the limit (up to 755 ps), and
+  # repaired them all with 18 buffers once scan_en was free. It is free for
+  # this step alone.
+  if {$mode ne "shift"} {
+    unset_case_analysis [get_ports scan_en]
+  }
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose
+  if {$mode ne "shift"} {
+    set_case_analysis 0 [get_ports scan_en]
+  }
+  puts "Slew and capacitance after repair: [sta::max_slew_violation_count] and [sta::max_capacitance_violation_count] pins over"
+}
 if {"setup" in $repair} {
   repair_timing -setup -verbose
 }
