@@ -281,8 +281,13 @@ GDS_KEY    := $(call content_key,gds,$(FINISH_KEY) flow/stream_gds.py,)
 global-route: $(BUILD)/8_global_route.odb
 
 # Global routing with slew, capacitance, setup and hold repair at SS, then
-# hold repair at FF in acquire and in shift, and setup repair at SS again
-# (hold buffers held), each in a session of its own
+# hold repair at FF in acquire and in shift, setup repair at SS again (hold
+# buffers held), and hold repair at FF once more in both modes, each in a
+# session of its own. The last two sessions restore the FF hold margin that
+# the setup session's resizing takes: in trial r14 it left +3.4 ps of FF
+# hold in both modes on the global routes' estimate, and r13 lost 3.3 ps of
+# FF hold from that estimate to extraction (+3.1 to -0.2 ps), which cost an
+# ECO round and a detailed route of the whole block.
 $(BUILD)/8_global_route.odb: $(GRT_KEY) | $(BUILD)/7_cts.odb
 	$(OPENROAD) -log $(BUILD)/logs/8_global_route.log flow/global_route.tcl
 	GRT_HOLD_MODE=acquire GRT_HOLD_IN=8_1_global_route.odb GRT_HOLD_OUT=8_2_global_route.odb \
@@ -290,8 +295,13 @@ $(BUILD)/8_global_route.odb: $(GRT_KEY) | $(BUILD)/7_cts.odb
 	GRT_HOLD_MODE=shift GRT_HOLD_IN=8_2_global_route.odb GRT_HOLD_OUT=8_3_global_route.odb \
 	  $(OPENROAD) -log $(BUILD)/logs/8_3_grt_hold_shift.log flow/grt_hold.tcl
 	$(OPENROAD) -log $(BUILD)/logs/8_4_grt_setup.log flow/grt_setup.tcl
+	GRT_HOLD_MODE=acquire GRT_HOLD_IN=8_4_global_route.odb GRT_HOLD_OUT=8_5_global_route.odb \
+	  $(OPENROAD) -log $(BUILD)/logs/8_5_grt_hold_final.log flow/grt_hold.tcl
+	GRT_HOLD_MODE=shift GRT_HOLD_IN=8_5_global_route.odb GRT_HOLD_OUT=8_global_route.odb \
+	  $(OPENROAD) -log $(BUILD)/logs/8_6_grt_hold_shift_final.log flow/grt_hold.tcl
 	grep -h -E '^SUMMARY|overflow' $(BUILD)/logs/8_global_route.log $(BUILD)/logs/8_2_grt_hold.log \
-	  $(BUILD)/logs/8_3_grt_hold_shift.log $(BUILD)/logs/8_4_grt_setup.log | tail -10
+	  $(BUILD)/logs/8_3_grt_hold_shift.log $(BUILD)/logs/8_4_grt_setup.log \
+	  $(BUILD)/logs/8_5_grt_hold_final.log $(BUILD)/logs/8_6_grt_hold_shift_final.log | tail -14
 
 route: $(BUILD)/9_route.odb
 

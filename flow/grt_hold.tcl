@@ -5,7 +5,8 @@
 # A session of its own, with the fast corner alone (global_route.tcl says
 # why). The estimates come from the global routes that the database keeps.
 # Environment: GRT_HOLD_MODE (acquire or shift), GRT_HOLD_IN and GRT_HOLD_OUT
-# (databases under BUILD). The Makefile runs it in acquire, then in shift:
+# (databases under BUILD). The Makefile runs it in acquire, then in shift,
+# before and after flow/grt_setup.tcl (the Makefile says why):
 # r11 had no shift session after the tree's, and sign-off read -4.4 ps of
 # output hold at FF in shift, from u_clock_ctrl.u_want_slow_slow.q to
 # scan_out[7], where the tree stage's shift round had left it clean.

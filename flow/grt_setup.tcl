@@ -82,4 +82,4 @@ summary repaired
 report_checks -path_delay max -group_path_count 10 -format end -digits 1
 
 global_connect
-write_db $build/8_global_route.odb
+write_db $build/8_4_global_route.odb
