@@ -49,9 +49,29 @@ written database (the flow does not run it): the worst hold is 3.1 ps at
 ``u_diff_prod.sum_im[2][13]/SI``, under the 10 ps margin but met. No overflow: 20.36% of the
 resources that the layer adjustments leave are used.
 
-3. Open
+3. Detailed Route and ECO
+=========================
+
+The same clone then took ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` from global routing on,
+in the working session after r13's global route (the session whose work did not land; its
+commits came back with the next checkout, its build folder did not).
+
+- Detailed routing: 28,064 violations after iteration 0, none at the end, in 1 h 59 min; 38.6 GB
+  at its peak (r11: 27,708 after iteration 0, none after five iterations, 2 h 3 min, 38.9 GB).
+- ECO rule step: no net needed the trunk rule's spacing-only twin.
+- ECO round 1, acquire at SS on the extracted database: setup +23.0 ps, hold +20.9 ps, so no
+  repair (r11: -72.8 ps setup, which cost a whole-block detailed route). The third global-route
+  session (setup at SS with the hold buffers held) did what it was written for: +1.0 ps on the
+  global routes' estimate became +23.0 ps extracted.
+- ECO round 2, acquire at FF: hold -0.2 ps on the extracted database (+3.1 ps on the global
+  routes' estimate); its repair changed 13 cells on 26 nets, and the ECO's detailed route of the
+  whole block began. The machine was shut down during that route, so r13 has no final database,
+  GDS or sign-off run, and its build folder is gone.
+
+4. Open
 =======
 
-- Detailed routing, the ECO, the GDS, the sign-off run and the project's checks on this commit.
-- The ECO's first round should now find little setup to repair at SS; whether the extracted
-  database agrees is what the routed run will tell.
+- r13 stopped in its ECO's detailed route; nothing after it ran.
+- The FF hold that the third global-route session left (+3.1 ps estimated, -0.2 ps extracted)
+  is what cost the ECO round. Commit b5f135b ends global routing with FF hold sessions in
+  acquire and shift after the setup session.
