@@ -285,8 +285,16 @@ if {"setup" in $repair && [worst_slack -max] < 0} {
 if {"hold" in $repair && [worst_slack -min] < 0} {
   incr misses
 }
+# Counted with scan_en free, as repair_design below sees it: case analysis
+# holds scan_en at 0 outside shift, and a constant net has no slew to count
+if {$mode ne "shift"} {
+  unset_case_analysis [get_ports scan_en]
+}
 set slew_misses [sta::max_slew_violation_count]
 set cap_misses  [sta::max_capacitance_violation_count]
+if {$mode ne "shift"} {
+  set_case_analysis 0 [get_ports scan_en]
+}
 puts "ECO round: $slew_misses pins over the slew limit, $cap_misses over the capacitance limit"
 if {"design" in $repair && ($slew_misses || $cap_misses)} {
   incr misses
