@@ -35,6 +35,15 @@ Area is the core outline. A dash marks a figure that the stage does not produce.
    r11   4e0b768    signoff   +24.2    0         -4.4     -         0     137,616      243.8 x 162.5
    r12   4e0b768    tree      0.0      0         +9.1     -         -     -            243.8 x 162.5
    r13   4e0b768    tree      0.0      0         +9.1     -         -     -            243.8 x 162.5
+   r13   4e0b768    groute    +1.0     0         +3.1     0         -     -            243.8 x 162.5
+   r13   4e0b768    droute    -        -         -        -         0     -            243.8 x 162.5
+   r13   4e0b768    eco       +23.0    0         -0.2     -         0     -            243.8 x 162.5
+   r14   4e0b768    groute    +4.7     0         +3.4     -         -     -            243.8 x 162.5
+   r15   4e0b768    tree      0.0      0         +9.0     -         -     -            243.8 x 162.5
+   r15   4e0b768    groute    +4.7     0         +10.0    0         -     -            243.8 x 162.5
+   r15   4e0b768    droute    -        -         -        -         0     -            243.8 x 162.5
+   r15   4e0b768    eco       +23.3    0         +3.9     -         0     -            243.8 x 162.5
+   r15   4e0b768    signoff   -5.1     -0.009    +3.9     -         0     137,974      243.8 x 162.5
    ===== ========== ========= ======== ========= ======== ========= ===== ============ ==================
 
 Commit is that of the RTL. r03 stopped after the clock tree, before repair, with both corners in
@@ -55,7 +64,10 @@ step; its DRC column is the router's markers, and its utilization the final one.
 routed database at SS ahead of the ECO's repair (TNS from its repair log) and the FF hold that its
 second round read; its sign-off row comes from its whole sign-off run (hold: shift at FF, to
 ``scan_out[7]``; setup: acquire at SS), with its final cells. r13 is a clean build of commit afb4a59
-(three global-route sessions, lockup latches up to two levels). The records are the files named
+(three global-route sessions, lockup latches up to two levels); its ECO row is the extracted
+routed database ahead of repair (hold at FF). r14 tries the tree and global-route changes of commit
+98b3293 on r13's placement (hold at FF after its setup session). r15 is a clean build of commit
+56739d7; its ECO row is ahead of the slew repair, its sign-off row from its whole run. The records are the files named
 after each run in this folder.
 
 The worst setup and hold of each mode at both corners are given below, in ps, with utilization
@@ -82,4 +94,7 @@ utilization was measured on a repeat of r01 with the same RTL and flow.
    r11   acquire +24.2      +21.2     +203.5     +0.8      53.0%        62.3%
    r11   track   +277.1     +21.2     +365.2     +0.8
    r11   shift   +310.0     +21.2     +646.6     -4.4
+   r15   acquire -5.1       +24.0     +203.2     +3.9      53.0%        62.8%
+   r15   track   +286.8     +24.0     +368.6     +3.9
+   r15   shift   +326.4     +24.0     +657.0     +3.9
    ===== ======= ========== ========= ========== ========= ============ ==============

@@ -21,7 +21,7 @@ a goal.
 ## Targets
 
 The figures below come from run r11 ([runs/r11_clean_build.rst](runs/r11_clean_build.rst)) unless
-a row says otherwise: `make signoff THREADS=8` from a fresh clone, whose stage keys are those of
+a row says otherwise (run r15, a clean build of commit 56739d7, is in Status and in its record): `make signoff THREADS=8` from a fresh clone, whose stage keys are those of
 commit 70f0f1c (the RTL of commit 4e0b768), taken on from its ECO stage in a second working
 session (the stages are content-keyed), through the GDS, the whole sign-off run in the three modes
 at SS, TT and FF, and the project's own checks on its final database. Later commits change the
@@ -74,35 +74,31 @@ four-state reset simulation, the scan shift through all eight chains, and the SR
 with its bad input. Each of the project's checks is seen to fail on a bad input (the floorplan
 check also on r04's database, whose corner pins reached outside the die).
 
-The verdict of r11's run is SIGNOFF FAIL. Open work, with every miss in
-[signoff/pending](signoff/pending):
+Run r15 ([runs/r15_clean_build.rst](runs/r15_clean_build.rst)) is the latest: one `make signoff
+THREADS=8 SIGNOFF_FLAGS=--record` from an empty build folder to the GDS, the whole sign-off run and
+the project's checks, in one working session, with the stages of commit 56739d7. Its verdict is
+SIGNOFF FAIL (20 passed). The Targets table below still gives r11's figures except where this list
+says otherwise. Open work, with every miss in [signoff/pending](signoff/pending):
 
-- Shift-mode output hold at FF: -4.4 ps to `scan_out[7]`. The flow repairs shift hold only in the
-  tree stage, on placement estimates; global routing and the ECO time acquire alone.
-- Clock-pin slew: 62.7 ps at TT against 60 at `u_lane3.write_sum_im[22]/CLK` (not traced yet).
-- Electrical: slew at the clock gates' enable and test-enable pins (up to 662 ps at SS against
-  320), one pin over its capacitance (`_221477_/Y`, 50.1 fF against 46.1), and the clock ports
-  `clk_fast` and `scan_clk`, which meet the scan mux with no buffer (the plan's clock path begins
-  there; no buffer tried).
+- `scan_clk` is open in r15's final database: its port on M5 does not reach
+  `u_clock_ctrl.u_scan_gate.u_and/A`, which fails `routing`, `lvs` and `parasitics`. Not traced.
+- Setup in acquire at SS: -5.1 ps on 2 of 40,377 endpoints (`u_lane0.sum_index[5]` to
+  `u_preamble_det.select_q[4]`), after the ECO's slew repair (21 buffers). Not traced.
+- `scan_clk` has no port buffer (`electrical`): a buffer there took shift's `clk_core` leaf to
+  361.2 ps against 350 in trial r14; r15 reads 347.3 ps without it. `clk_fast` now has one.
 - M4.S.2, listed with a reason that starts with 'tool:': the kit's SRAM abstracts draw 80 of
-  their 314 signal pins 24 nm from their own supply stripe on the same M4 track (320 such gaps in
-  the 12 SRAMs), and the GDS keeps the SRAMs' LEF pins, so the deck marks each gap inside the
-  black box. Tried again with signoff 1.6d on r11: the same 8 markers, all at such gaps. `make
-  check-final-sram-gaps` (scripts/sram_pin_gaps.py) stands in, failing on any M4.S.2 marker
-  elsewhere.
-- `record`: runs/signoff.csv holds r06's figures; it is renewed by the next whole run with
-  `SIGNOFF_FLAGS=--record`.
-- Global routing lost setup in its FF hold session, whose hold buffers were never timed at SS
-  (r11: -99.3 ps at SS on the global routes' estimate after it, -72.8 ps extracted), and the ECO
-  paid a whole-block detailed route (1 h 22 min, plus a first attempt of 1 h 19 min stopped by
-  DRT-1231) to repair it. Commit afb4a59 repairs setup at SS again after that session with the
-  hold buffers held; tried on r11's database (+1.1 ps SS setup, +3.1 ps FF hold), not yet routed.
-- Every ECO repair costs a detailed route of the whole block (about 1.5 hours and 41 GB), so a
-  clean run to sign-off takes about nine hours and spans two working sessions.
-- The design has 2.7 times the planned 50,000 cells (records r01 and r02); the `size` check's
-  ceiling of 1.5 times the locked 100,000 holds (122,478 synthesized).
-- `make ci` runs an RTL half and a layout half side by side and leaves out detailed placement.
-  The landed CI of stop 9 passed in 1,047 s, inside the aim of 20 minutes.
+  their 314 signal pins 24 nm from their own supply stripe on the same M4 track, and the GDS
+  keeps the SRAMs' LEF pins, so the deck marks each gap inside the black box. Tried again with
+  signoff 1.6d on r15: the same 8 markers. `make check-final-sram-gaps`
+  (scripts/sram_pin_gaps.py) stands in, failing on any M4.S.2 marker elsewhere.
+- Closed by r15: clock-pin slew (30.4 ps against 60), the slew and capacitance misses, shift
+  output hold at FF (+3.9 ps), and the record (runs/signoff.csv is r15's).
+- r15's project checks pass: floorplan and scan (898 checks), clock report (`clk_core` 365.6 ps
+  acquire, 388.7 track, 347.3 shift at SS, skew 64.1 ps), SLVT 3.2%, four-state reset 36/36,
+  scan shift 8/8, SRAM gaps. The layout picture is still r11's.
+- The design has 2.8 times the planned 50,000 cells (137,974 placed in r15).
+- `make ci` runs an RTL half and a layout half side by side and leaves out detailed placement
+  (a clean clone of commit 56739d7 ran `.ci/run` in 10 min 32 s).
 
 ## Use
 
