@@ -333,7 +333,7 @@ if {"design" in $repair} {
   }
 }
 if {"setup" in $repair} {
-  repair_timing -setup -verbose
+  repair_timing -setup -setup_margin $eco_setup_margin -verbose
 }
 if {"hold" in $repair} {
   repair_timing -hold -hold_margin $eco_hold_margin -verbose

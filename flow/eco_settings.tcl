@@ -11,11 +11,20 @@
 # only its extraction. Slew and capacitance are judged at SS, where they are
 # worst (r11: 74 slew misses at SS, 41 at TT, 17 at FF). Shift hold at FF
 # has a round of its own: r11's sign-off read -4.4 ps to scan_out[7] there.
+# The second round extracts the first round's wires again and repairs setup
+# at SS once more: r15's first round read +23.3 ps of setup on extraction,
+# inserted 21 slew buffers, and sign-off then read -5.1 ps in acquire at SS
+# on 2 endpoints that no later round timed at SS.
 set eco_rounds {
   acquire slow setup+hold+design
+  acquire slow setup
   acquire fast hold
   shift fast hold
 }
+
+# Setup margin of the ECO's setup repair, in ps: a repair judges its new
+# wires on estimates, and sign-off extracts them
+set eco_setup_margin 5
 
 # Hold margin of the ECO's hold repair, in ps
 set eco_hold_margin 5
