@@ -44,6 +44,10 @@ Area is the core outline. A dash marks a figure that the stage does not produce.
    r15   4e0b768    droute    -        -         -        -         0     -            243.8 x 162.5
    r15   4e0b768    eco       +23.3    0         +3.9     -         0     -            243.8 x 162.5
    r15   4e0b768    signoff   -5.1     -0.009    +3.9     -         0     137,974      243.8 x 162.5
+   r16   4e0b768    groute    +4.7     0         +10.0    0         -     -            243.8 x 162.5
+   r16   4e0b768    droute    -        -         -        -         0     -            243.8 x 162.5
+   r16   4e0b768    eco       +25.2    0         +3.6     -         0     -            243.8 x 162.5
+   r16   4e0b768    signoff   +27.3    0         +3.6     -         0     137,969      243.8 x 162.5
    ===== ========== ========= ======== ========= ======== ========= ===== ============ ==================
 
 Commit is that of the RTL. r03 stopped after the clock tree, before repair, with both corners in
@@ -67,7 +71,11 @@ second round read; its sign-off row comes from its whole sign-off run (hold: shi
 (three global-route sessions, lockup latches up to two levels); its ECO row is the extracted
 routed database ahead of repair (hold at FF). r14 tries the tree and global-route changes of commit
 98b3293 on r13's placement (hold at FF after its setup session). r15 is a clean build of commit
-56739d7; its ECO row is ahead of the slew repair, its sign-off row from its whole run. The records are the files named
+56739d7; its ECO row is ahead of the slew repair, its sign-off row from its whole run. r16 is a
+clean build with the ECO's second setup round and pin stage of commit 6bed3c6; its ECO row is
+ahead of the slew repair (FF hold from rounds 3 and 4), and its sign-off row comes from a partial
+sign-off run (routing, parasitics, slack, clocks, electrical, placement; no drc, so its DRC column
+is the router's markers). The records are the files named
 after each run in this folder.
 
 The worst setup and hold of each mode at both corners are given below, in ps, with utilization
@@ -97,4 +105,7 @@ utilization was measured on a repeat of r01 with the same RTL and flow.
    r15   acquire -5.1       +24.0     +203.2     +3.9      53.0%        62.8%
    r15   track   +286.8     +24.0     +368.6     +3.9
    r15   shift   +326.4     +24.0     +657.0     +3.9
+   r16   acquire +27.3      +25.1     +201.3     +3.6      53.0%        62.8%
+   r16   track   +287.2     +25.1     +368.9     +3.6
+   r16   shift   +324.1     +25.1     +656.2     +3.6
    ===== ======= ========== ========= ========== ========= ============ ==============
