@@ -99,9 +99,18 @@ passes.
 The worst setup path in acquire at SS is ``u_chip_buffer.written_words[1]/QN`` to
 ``u_chip_buffer.rep_chips[7]/D``, and FF hold ``u_lane2.write_sum_re[12]/QN`` to the SRAM input
 ``u_lane2.u_sums.u_ram/wd_in[12]``. Clock-pin slew is 29.9 ps at TT (limit 60). Placement: 137,969
-placed cells, utilization 62.8%. Not run on r16: lock, the function and logic checks, macros,
-grid, antenna, power, ir, drc, lvs, corners, sdc, constrained, exceptions and record, so r16 has
-no verdict of its own and runs/signoff.csv stays r15's.
+placed cells, utilization 62.8%.
+
+A second partial run, ``--only lvs,drc,ir,power,antenna,grid,macros -j 12``, followed::
+
+    N/A   antenna      the kit has no antenna rules
+    PASS  grid         7 of 7 items passed, 107 s
+    PASS  macros       15 of 15 items passed, 133 s
+    FAIL  lvs          7 of 8 items passed, 261 s   (only the pending row, now removed)
+
+Not run on r16 to their end: lock (run alone on the commit), the function and logic checks,
+power, ir, drc, corners, sdc, constrained, exceptions and record, so r16 has no verdict of its own
+and runs/signoff.csv stays r15's.
 
 5. Project Checks
 =================

@@ -24,7 +24,7 @@ The figures below come from run r16 ([runs/r16_clean_build.rst](runs/r16_clean_b
 the Run column says so, and otherwise from run r11 ([runs/r11_clean_build.rst](runs/r11_clean_build.rst)).
 r16 is a clean build, in one working session, whose stages are those of commit 6bed3c6 (the RTL of
 commit 4e0b768), through the ECO, the pin stage and the GDS; its sign-off run was partial
-(routing, parasitics, slack, clocks, electrical and placement), so drc, lvs, ir, power and the
+(routing, parasitics, slack, clocks, electrical, placement, lvs, grid and macros), so drc, ir, power and the
 function and logic checks come from r11, a `make signoff` whose stage keys were those of commit
 70f0f1c. The bench, mutant and coverage figures come from r11's sign-off run.
 
@@ -79,15 +79,16 @@ the project's checks. Run r15 ([runs/r15_clean_build.rst](runs/r15_clean_build.r
 latest whole sign-off run (SIGNOFF FAIL, 20 passed), and runs/signoff.csv is its record. Open
 work, with every miss in [signoff/pending](signoff/pending):
 
-- r16 has no whole sign-off run. Its partial run (routing, parasitics, slack, clocks,
-  electrical, placement) passes every item but the pending `scan_clk` port buffer. drc, lvs, ir,
-  power and the function and logic checks were not run on r16.
+- r16 has no whole sign-off run. Its partial runs (routing, parasitics, slack, clocks,
+  electrical, placement; then lvs, grid, macros and antenna) pass every item but the pending
+  `scan_clk` port buffer. drc, ir, power and the function and logic checks were not run on r16
+  to their end.
 - Closed by r16 (pending rows removed): r15's `scan_clk` open in `routing` and `parasitics`. The
   floorplan places `clk_fast`, `rst_n` and `scan_clk` 12 to 20 nm off their tracks, and the
   ECO's detailed route dropped the via that reached the `scan_clk` port. The ECO's pin stage now
   moves such pins onto their tracks and routes them again; r16 reads no open in 137,677 signal
-  nets. The floorplan still places the three pins off their tracks. The `lvs` row stays until
-  lvs runs again.
+  nets, and lvs passes (its row is removed too). The floorplan still places the three pins off
+  their tracks.
 - Closed by r16: r15's -5.1 ps of setup in acquire at SS. The ECO's first round judges its slew
   buffers' new nets on wire-load models; a second SS setup round now extracts them again (r16:
   -10.6 ps, repaired by 2 Vt swaps). r16 reads +27.3 ps at SS and +3.6 ps of hold at FF.
