@@ -107,9 +107,12 @@ A second partial run, ``--only lvs,drc,ir,power,antenna,grid,macros -j 12``, fol
     PASS  grid         7 of 7 items passed, 107 s
     PASS  macros       15 of 15 items passed, 133 s
     FAIL  lvs          7 of 8 items passed, 261 s   (only the pending row, now removed)
+    OPEN  drc          3 of 4 items passed, 544 s   (rule/M4.S.2: 8 markers, the 'tool:' row)
+    PASS  power        5 of 5 items passed, 553 s   (91.24 mW, workload, acquire, TT)
+    PASS  ir           2 of 2 items passed, 785 s   (VDD 1.61%, 11.2 mV; VSS 1.42%)
 
-Not run on r16 to their end: lock (run alone on the commit), the function and logic checks,
-power, ir, drc, corners, sdc, constrained, exceptions and record, so r16 has no verdict of its own
+Not run on r16: lock (run alone on the commit), the function and logic checks, corners, sdc,
+constrained, exceptions and record, so r16 has no verdict of its own
 and runs/signoff.csv stays r15's.
 
 5. Project Checks
@@ -124,4 +127,5 @@ failed``; scan shift ``8 passed, 0 failed``. The clock report fails one item::
 Its latest leaf is ``u_chip_buffer.slot_data[323]/CLK``. r15 read 347.3 ps, with ``scan_clk``
 open, so its port net then carried no full parasitics; r16 is the first extracted figure with the
 net whole. Acquire reads 366.8 ps and track 389.8 ps (target 420), skew 65.4 ps at SS and 61.7 at
-FF. The SRAM pin-gap check was not run, since it reads the drc check's markers.
+FF. The SRAM pin-gap check on the second partial run's markers: ``8 M4.S.2 markers, 8 at those
+gaps, 0 elsewhere``, ``PASS sram_pin_gaps``, and its bad input fails as it should.

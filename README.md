@@ -24,8 +24,8 @@ The figures below come from run r16 ([runs/r16_clean_build.rst](runs/r16_clean_b
 the Run column says so, and otherwise from run r11 ([runs/r11_clean_build.rst](runs/r11_clean_build.rst)).
 r16 is a clean build, in one working session, whose stages are those of commit 6bed3c6 (the RTL of
 commit 4e0b768), through the ECO, the pin stage and the GDS; its sign-off run was partial
-(routing, parasitics, slack, clocks, electrical, placement, lvs, grid and macros), so drc, ir, power and the
-function and logic checks come from r11, a `make signoff` whose stage keys were those of commit
+(routing, parasitics, slack, clocks, electrical, placement, lvs, grid, macros, drc, ir and power),
+so the function and logic checks come from r11, a `make signoff` whose stage keys were those of commit
 70f0f1c. The bench, mutant and coverage figures come from r11's sign-off run.
 
 | Target | Specification | Measured | Run |
@@ -49,9 +49,9 @@ function and logic checks come from r11, a `make signoff` whose stage keys were 
 | Coverage, lines and branches | 90% | 99.5% and 99.1% | r11 sign-off |
 | Global-route overflow | none | none | r16 |
 | Detailed-route violations | none | none (routing, the ECO's repair routes and the pin stage); sign-off's routing check finds no open, short or rule break | r16 |
-| DRC (kit deck) | none | 8 M4.S.2 markers, all at the SRAM abstracts' own pin gaps ('tool:' row); M6.W.2 none (r06: 251) | r11 sign-off |
-| Static IR drop | 3% per rail | 1.49% (10.4 mV) | r11 sign-off |
-| Power | - | 91.0 mW at TT on the workload (46.2 mW the SRAMs' assumed power) | r11 sign-off |
+| DRC (kit deck) | none | 8 M4.S.2 markers, all at the SRAM abstracts' own pin gaps ('tool:' row); M6.W.2 none (r06: 251) | r16 sign-off (partial) |
+| Static IR drop | 3% per rail | 1.61% on VDD (11.2 mV), 1.42% on VSS | r16 sign-off (partial) |
+| Power | - | 91.2 mW at TT on the workload (46.2 mW the SRAMs' assumed power) | r16 sign-off (partial) |
 | Routing layers | signals M2 to M7, power M8 and M9 | no net above M7 | r16 sign-off (partial) |
 
 `icefall_sync` is the only level, so its timing is flat.
@@ -80,9 +80,9 @@ latest whole sign-off run (SIGNOFF FAIL, 20 passed), and runs/signoff.csv is its
 work, with every miss in [signoff/pending](signoff/pending):
 
 - r16 has no whole sign-off run. Its partial runs (routing, parasitics, slack, clocks,
-  electrical, placement; then lvs, grid, macros and antenna) pass every item but the pending
-  `scan_clk` port buffer. drc, ir, power and the function and logic checks were not run on r16
-  to their end.
+  electrical, placement; then lvs, grid, macros, antenna, drc, ir and power) pass every item
+  but the pending `scan_clk` port buffer and the M4.S.2 'tool:' row. The function and logic
+  checks, sdc, constrained, exceptions and record were not run on r16.
 - Closed by r16 (pending rows removed): r15's `scan_clk` open in `routing` and `parasitics`. The
   floorplan places `clk_fast`, `rst_n` and `scan_clk` 12 to 20 nm off their tracks, and the
   ECO's detailed route dropped the via that reached the `scan_clk` port. The ECO's pin stage now
@@ -99,11 +99,11 @@ work, with every miss in [signoff/pending](signoff/pending):
 - M4.S.2, listed with a reason that starts with 'tool:': the kit's SRAM abstracts draw 80 of
   their 314 signal pins 24 nm from their own supply stripe on the same M4 track, and the GDS
   keeps the SRAMs' LEF pins, so the deck marks each gap inside the black box. Tried again with
-  signoff 1.6d on r15: the same 8 markers. `make check-final-sram-gaps`
+  signoff 1.6d on r15 and r16: the same 8 markers. `make check-final-sram-gaps`
   (scripts/sram_pin_gaps.py) stands in, failing on any M4.S.2 marker elsewhere.
 - r16's project checks: floorplan and scan (898 checks), SLVT 3.2%, four-state reset 36/36 and
   scan shift 8/8 pass; the clock report fails on the shift insertion delay above. The SRAM
-  pin-gap check was not run on r16, since it reads the drc check's markers.
+  pin-gap check passes on r16's drc markers (8, all at the SRAM gaps).
 - The design has 2.8 times the planned 50,000 cells (137,969 placed in r16).
 - `make ci` runs an RTL half and a layout half side by side and leaves out detailed placement
   (a clean clone of commit 56739d7 ran `.ci/run` in 10 min 32 s).
