@@ -111,7 +111,11 @@ A second partial run, ``--only lvs,drc,ir,power,antenna,grid,macros -j 12``, fol
     PASS  power        5 of 5 items passed, 553 s   (91.24 mW, workload, acquire, TT)
     PASS  ir           2 of 2 items passed, 785 s   (VDD 1.61%, 11.2 mV; VSS 1.42%)
 
-Not run on r16: lock (run alone on the commit), the function and logic checks, corners, sdc,
+A third, ``--only corners,sdc,constrained,exceptions,equiv,structure,size``, was stopped at 15
+minutes for the session's end: size, structure, equiv and corners passed; sdc, constrained and
+exceptions had not finished, so they have no result on r16.
+
+Not run on r16: lock (run alone on the commit), the function checks, rtl, crossings, sdc,
 constrained, exceptions and record, so r16 has no verdict of its own
 and runs/signoff.csv stays r15's.
 

@@ -81,8 +81,9 @@ work, with every miss in [signoff/pending](signoff/pending):
 
 - r16 has no whole sign-off run. Its partial runs (routing, parasitics, slack, clocks,
   electrical, placement; then lvs, grid, macros, antenna, drc, ir and power) pass every item
-  but the pending `scan_clk` port buffer and the M4.S.2 'tool:' row. The function and logic
-  checks, sdc, constrained, exceptions and record were not run on r16.
+  but the pending `scan_clk` port buffer and the M4.S.2 'tool:' row. size, structure, equiv and
+  corners pass too. The function checks, rtl, crossings, sdc, constrained, exceptions and record
+  have no result on r16.
 - Closed by r16 (pending rows removed): r15's `scan_clk` open in `routing` and `parasitics`. The
   floorplan places `clk_fast`, `rst_n` and `scan_clk` 12 to 20 nm off their tracks, and the
   ECO's detailed route dropped the via that reached the `scan_clk` port. The ECO's pin stage now
