@@ -1,5 +1,6 @@
 # -----------------------------------------------------------------------------
-# eco_pins.tcl : port pins onto their routing tracks
+# eco_pins.tcl : port pins onto their routing tracks, and scan_clk's port
+# buffer
 # -----------------------------------------------------------------------------
 
 source flow/settings.tcl
@@ -15,6 +16,16 @@ set output 10_eco_pins.odb
 # computes pin access afresh and can drop that wire: r15 and r16 lost the
 # scan_clk port's connection there with no router marker. Each such pin moves
 # onto the nearest track of its layer and its net is routed again.
+#
+# scan_clk drives the two scan muxes and the scan leg of the core clock's OR
+# straight from its pin, which sign-off's electrical check reads as a port
+# without a buffer (runs r15 and r16). The tree stage buffers clk_fast only
+# (flow/cts.tcl gives the trial that held scan_clk back, judged then against
+# 350 ps); shift's clk_core leaves reach scan_clk through the core clock's
+# OR, so their target is 420 ps, as for every clk_core leaf (Icefall-SYNC
+# architecture, clocks and modes), and this stage gives the port a buffer.
+# In shift it delays every leaf alike, and the port budgets count from the
+# leaves' mean arrival, so only the insertion delay grows.
 
 # =============================================================================
 # Sessions
@@ -107,6 +118,56 @@ foreach move $moves {
 }
 
 # =============================================================================
+# scan_clk port buffer
+# =============================================================================
+
+set port scan_clk
+set port_buffer BUFx4f_ASAP7_75t_SL
+set port_net [[$block findBTerm $port] getNet]
+set loads [lmap iterm [$port_net getITerms] {
+  if {![$iterm isInputSignal]} continue
+  set iterm
+}]
+if {![llength $loads]} {
+  error "ECO pins: port $port drives no cell input"
+}
+if {[$block findInst ${port}_port_buf] ne "NULL"} {
+  error "ECO pins: ${port}_port_buf is already in the database"
+}
+set inst [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer] ${port}_port_buf]
+set buffered [odb::dbNet_create $block ${port}_buffered]
+$buffered setSigType [$port_net getSigType]
+foreach iterm $loads {
+  $iterm disconnect
+  $iterm connect $buffered
+}
+[$inst findITerm A] connect $port_net
+[$inst findITerm Y] connect $buffered
+
+# Started at the pin's column on the core's first row and legalized alone:
+# every other cell is held where it stands
+set core [$block getCoreArea]
+set pin_box [lindex [[lindex [[$block findBTerm $port] getBPins] 0] getBoxes] 0]
+$inst setLocation [expr {max([$core xMin], [$pin_box xMin])}] [$core yMin]
+$inst setPlacementStatus PLACED
+set held {}
+foreach other [$block getInsts] {
+  if {$other ne $inst && [$other getPlacementStatus] eq "PLACED"} {
+    $other setPlacementStatus LOCKED
+    lappend held $other
+  }
+}
+detailed_placement
+foreach other $held {
+  $other setPlacementStatus PLACED
+}
+lassign [$inst getLocation] x y
+puts "ECO pins: $port_buffer [$inst getName] at ([expr {$x / double($dbu)}], [expr {$y / double($dbu)}]) um takes the [llength $loads] loads of $port"
+if {$port ni $moved} {
+  lappend moved $port
+}
+
+# =============================================================================
 # Route
 # =============================================================================
 
@@ -139,7 +200,9 @@ if {[file exists $::env(REROUTE_FILE)]} {
     lappend rerouted [$net getName]
   }
 }
-puts "ECO pins: [llength $moved] pins moved, nets routed again: $rerouted"
+# The buffer's output net has no wire yet
+lappend rerouted [$buffered getName]
+puts "ECO pins: [llength $moves] pins moved, nets routed again: $rerouted"
 
 if {![llength $rerouted]} {
   file copy -force $build/$input $build/$output

@@ -4,10 +4,13 @@
 #
 # Environment: CLOCK_ODB (a database with its tree), CLOCK_SPEF (optional,
 # its extracted parasitics), MODE, and the targets in
-# ps LATENCY_PS (every leaf), CORE_LATENCY_PS (clk_core leaves in acquire and
-# track) and SKEW_PS (per clock, in acquire and track: the specification
-# bounds skew in both rate modes; in shift it is printed, not judged). A
-# leaf's latency is
+# ps LATENCY_PS (every other leaf), CORE_LATENCY_PS (clk_core leaves in every
+# mode) and SKEW_PS (per clock, in acquire and track: the specification
+# bounds skew in both rate modes; in shift it is printed, not judged). The
+# requirements give 420 ps to leaves reached through the core clock's mux,
+# and the architecture to every clk_core leaf; shift's clk_core leaves take
+# scan_clk through the same mux's OR gate, so they are judged against it
+# too. A leaf's latency is
 # the midway of its early and late arrival, as for the port budgets; the mean
 # and the skew use it, and the maximum uses the late arrival. Exits 1 on a
 # miss or when a register that a clock can reach has no arrival at all.
@@ -168,7 +171,7 @@ foreach clock [lsort $clock_names] {
       incr unreached
     }
   }
-  set target [expr {$clock eq "clk_core" && $mode in $rate_modes ? $core_ps : $latency_ps}]
+  set target [expr {$clock eq "clk_core" ? $core_ps : $latency_ps}]
   set measured 0
   foreach corner $corners {
     if {![dict exists $arrivals [list $clock $corner]]} continue
