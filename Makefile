@@ -315,7 +315,8 @@ eco: $(BUILD)/10_eco.odb
 $(BUILD)/10_eco.odb: $(ECO_KEY) | $(BUILD)/9_route.odb
 	$(OPENROAD) -log $(BUILD)/logs/10_eco.log flow/eco.tcl
 
-# Port pins off their tracks move onto them, and their nets are routed again
+# Port pins off their tracks move onto them, scan_clk gets its port buffer,
+# and their nets are routed again
 eco-pins: $(BUILD)/10_eco_pins.odb
 
 $(BUILD)/10_eco_pins.odb: $(PINS_KEY) | $(BUILD)/10_eco.odb

@@ -48,6 +48,7 @@ Area is the core outline. A dash marks a figure that the stage does not produce.
    r16   4e0b768    droute    -        -         -        -         0     -            243.8 x 162.5
    r16   4e0b768    eco       +25.2    0         +3.6     -         0     -            243.8 x 162.5
    r16   4e0b768    signoff   +27.3    0         +3.6     -         0     137,969      243.8 x 162.5
+   r17   4e0b768    signoff   +27.3    0         +3.6     -         0     137,970      243.8 x 162.5
    ===== ========== ========= ======== ========= ======== ========= ===== ============ ==================
 
 Commit is that of the RTL. r03 stopped after the clock tree, before repair, with both corners in
@@ -75,7 +76,8 @@ routed database ahead of repair (hold at FF). r14 tries the tree and global-rout
 clean build with the ECO's second setup round and pin stage of commit 6bed3c6; its ECO row is
 ahead of the slew repair (FF hold from rounds 3 and 4), and its sign-off row comes from a partial
 sign-off run (routing, parasitics, slack, clocks, electrical, placement; no drc, so its DRC column
-is the router's markers). The records are the files named
+is the router's markers). r17 resumes r16's build at the pin stage of commit 701cc30 (the
+``scan_clk`` port buffer); its sign-off row comes from its whole run. The records are the files named
 after each run in this folder.
 
 The worst setup and hold of each mode at both corners are given below, in ps, with utilization
@@ -108,4 +110,7 @@ utilization was measured on a repeat of r01 with the same RTL and flow.
    r16   acquire +27.3      +25.1     +201.3     +3.6      53.0%        62.8%
    r16   track   +287.2     +25.1     +368.9     +3.6
    r16   shift   +324.1     +25.1     +656.2     +3.6
+   r17   acquire +27.3      +25.1     +201.3     +3.6      53.0%        62.8%
+   r17   track   +287.2     +25.1     +368.9     +3.6
+   r17   shift   +324.1     +25.1     +656.2     +3.6
    ===== ======= ========== ========= ========== ========= ============ ==============
