@@ -41,7 +41,8 @@ The whole run ended::
 ``electrical`` failed on one item only, the stale pending row
 (``nothing fails under the pending row icefall_sync:electrical:port_buffers: remove the row``),
 and ``port_buffers`` itself passed (``0 ports meet logic with no buffer or pad between``). The row
-is removed. ``drc`` is open on the 8 M4.S.2 markers of the 'tool:' row, the same as in r11, r15
+is removed. Run again alone on the same database with the row gone (``--only electrical``,
+10 min 33 s), it passed: ``PASS  electrical   19 of 19 items passed``. ``drc`` is open on the 8 M4.S.2 markers of the 'tool:' row, the same as in r11, r15
 and r16. Every other check passed: lock, size, bench, structure, design, coverage, equiv, grid,
 placement, gatesim, lvs, rtl, power, macros, crossings, mutants, parasitics, slack, corners, ir,
 exceptions, constrained, clocks, sdc, routing and goals. runs/signoff.csv is this run's record.
