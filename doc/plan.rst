@@ -563,14 +563,14 @@ The top-level testbench checks only at the ports. Its runs are listed below.
    Run            Covers
    ============== ===================================================================================
    workload       six packets back to back, throughput and FIFO figures, report read-back
-   rate_switch    both rate switches inside the stream, pause length, no chip lost
+   rate_switch    both rate switches inside the stream, pause length, no chip lost, scan-mode pause
    reset_core     ``rst_n`` alone mid-packet, register reset values, access in the first cycle after
    reset_adc      ``adc_rst_n`` alone mid-packet, FIFO flag, group in the first cycle after, overflow
    reset_apb      ``presetn`` alone during a write, stream uninterrupted, access in the first cycle
    cfo            offsets of 0, 1.72 and 2.42 MHz with multipath, back-pressure, ``sym_end``, timeout
    back_to_back   packet right after reset, short gaps, noise-only stretch with no report
    stall          stall inside the limit (no overrun) and past it (overrun, symbol withdrawn)
-   apb            register map, reserved bits, ``pslverr`` cases, abort and enable, test mode
+   apb            register map, reserved bits, ``pslverr`` cases, abort, late enable, test mode
    adc495         acquire with ``clk_adc`` at 495 MHz, no overflow
    exact          every soft value and sync report against the model, weak and clipping packets
    precursor      non-zero and near-tie timing offsets at several window lengths

@@ -95,6 +95,11 @@ module icefall_sync_tb;
 
   // Test mode
   localparam int          SCAN_CYCLES      = 8;
+  localparam int          SCAN_PAUSE       = 5;
+
+  // ENABLE raised this many groups into an STF
+  localparam int          ENABLE_LATE      = 256;
+  localparam logic [31:0] AGC_WIDEST       = 32'h0000_03FF;
 
   // ---------------------------------------------------------------------------
   // Ports
@@ -1013,6 +1018,37 @@ module icefall_sync_tb;
     note($sformatf("largest cfo error %0d of %0d", worst_cfo_error, CFO_TOLERANCE));
   endtask
 
+  // With scan_mode high and scan_clk still no flop may take a clk_fast edge, so the divider holds
+  // and the slow clock resumes one slow period after its last edge, the pause left out. The pause
+  // is an odd number of periods, which turns a divider that ran on into a one-period shift.
+  task automatic scan_pause();
+    realtime last_edge_ns;
+    realtime step;
+
+    // Stream held across the pause
+    stall = 1'b1;
+    repeat (3) @(posedge sym_clk);
+    if (rate_class != CLASS_SLOW) fail("scan pause: sym_clk is not at the track rate");
+
+    // Pause after a slow edge
+    last_edge_ns = $realtime;
+    @(negedge clk_fast);
+    scan_mode = 1'b1;
+    repeat (SCAN_PAUSE) @(negedge clk_fast);
+    scan_mode = 1'b0;
+
+    // First edge after it
+    @(posedge sym_clk);
+    step = $realtime - last_edge_ns - SCAN_PAUSE * period_ns;
+    note($sformatf("scan pause of %0d clk_fast periods: sym_clk resumed %0.3f ns after its last edge, less the pause",
+                   SCAN_PAUSE, step));
+    if (step < 2.0*period_ns - 0.01 || step > 2.0*period_ns + 0.01)
+      fail($sformatf("scan pause: slow clock resumed %0.3f ns after its last edge, less the pause, expected %0.3f ns",
+                     step, 2.0*period_ns));
+    repeat (2) @(posedge sym_clk);
+    stall = 1'b0;
+  endtask
+
   task automatic run_rate_switch();
     int segment;
     int last;
@@ -1025,6 +1061,9 @@ module icefall_sync_tb;
     set_deadline();
     print_switches = 1'b1;
     fork follow_limits(); join_none
+
+    wait_transfers(0, 40);
+    scan_pause();
 
     drain(2000.0);
     note($sformatf("%0d switches to track, %0d to acquire, longest interval %0.3f ns, shortest stop %0.3f ns",
@@ -1367,6 +1406,7 @@ module icefall_sync_tb;
   task automatic run_apb();
     logic [31:0] data;
     logic [31:0] pattern;
+    int          first;
     int          segment;
     load_case(0, "single");
 
@@ -1496,6 +1536,27 @@ module icefall_sync_tb;
     apb_write(ADDR_THRESH, case_thresh);
     if (sync_reports != 2) fail($sformatf("%0d sync reports, expected 2", sync_reports));
     if (status_reports != 3) fail($sformatf("%0d status reports, expected 3", status_reports));
+
+    // Noise-only blocks, widest AGC window
+    first = record_int(0, 0, RECORD_FIRST);
+    apb_write(ADDR_AGC, AGC_WIDEST);
+    segment = queue_segment(0, 0, first - 1, 1'b0);
+    wait (segments_done == segments_queued);
+
+    // ENABLE raised inside an STF. The restart comes while no groups arrive, so the last block
+    // before it is noise; the first block after it has no block of its own to rise from, no AGC
+    // window opens, and the packet still synchronizes.
+    apb_write(ADDR_CTRL, 32'h0);
+    apb_write(ADDR_CTRL, 32'h1);
+    #(200.0);
+    segment = queue_segment(0, first + ENABLE_LATE, line_count[0] - 1, 1'b0);
+    plan_packet_of(0, 0, segment, CAUSE_END, 1'b0);
+    set_deadline();
+    drain(1000.0);
+    apb_write(ADDR_AGC, case_agc);
+    if (sync_reports != 3 || status_reports != 4)
+      fail($sformatf("ENABLE inside the STF: %0d sync and %0d status reports in all, expected 3 and 4",
+                     sync_reports, status_reports));
 
     test_mode();
   endtask
