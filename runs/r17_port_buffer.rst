@@ -70,6 +70,16 @@ The mutants check passed its bars with four survivors, which have no test that c
 - 26: ``u_cg_acquire.test_enable`` stuck at 1
 - 105: ``u_power_sum.previous_done`` stuck at 1 in the rise detection
 
+A second whole run on the same final database, with the bench of commit 00019e8 (a scan-mode
+pause in ``test=rate_switch`` and a late ENABLE inside an STF in ``test=apb``) and the stale row
+gone, took 33 min 37 s at ``-j 12``::
+
+    SIGNOFF OPEN icefall_sync (not signed off): 27 passed; open: drc; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its only open item is the M4.S.2 'tool:' row. Mutants rose to 28 of 30 (93%) and 20 of 20
+(100%): the new checks catch 23 and 105, and 24 and 26 survive (see the README's status).
+Coverage, gatesim (24 of 24) and every figure of runs/signoff.csv are unchanged.
+
 3. Project Checks
 =================
 

@@ -43,7 +43,7 @@ sign-off run and the project's checks on its final database.
 | Track cycles per 1,000 groups | at most 1,000 | 1,000 | r17 sign-off (bench `test=workload`) |
 | FIFO overflows | 0 | 0 | r17 sign-off (bench `test=workload`) |
 | Rate switch | within 16 `clk_fast` cycles | longest `sym_clk` interval 8 ns to track, 4 ns back (clock stopped 7.5 and 3.5 ns); passes on the synthesized and the final netlist in gate-level simulation | bench `test=rate_switch` (r11), r17 sign-off `gatesim` |
-| Mutants caught | 85% of 30, 70% of 20 in control | 90% and 95% (survivors 23, 24, 26 and 105) | r17 sign-off |
+| Mutants caught | 85% of 30, 70% of 20 in control | 90% and 95% (survivors 23, 24, 26 and 105) in r17's first run; 93% and 100% (survivors 24 and 26) in its second, with the bench of commit 00019e8 | r17 sign-off |
 | Coverage, lines and branches | 90% | 99.5% and 99.1% | r17 sign-off |
 | Global-route overflow | none | none | r16 |
 | Detailed-route violations | none | none (routing, the ECO's repair routes and the pin stage); sign-off's routing check finds no open in 137,678 signal nets, no short and no rule break | r16, r17 |
@@ -73,21 +73,31 @@ check also on r04's database, whose corner pins reached outside the die).
 
 Run r17 ([runs/r17_port_buffer.rst](runs/r17_port_buffer.rst)) is the latest: r16's clean build,
 resumed at the pin stage of commit 701cc30, which buffers the `scan_clk` port, to the GDS, the whole
-sign-off run (SIGNOFF FAIL, 26 passed) and the project's checks. runs/signoff.csv is its record.
-Its only failed item was the pending row of the `scan_clk` port buffer, which the buffer closed
-and which is removed. Open work, with every miss in [signoff/pending](signoff/pending):
+sign-off run (SIGNOFF FAIL, 26 passed) and the project's checks. Its only failed item was the
+pending row of the `scan_clk` port buffer, which the buffer closed and which is removed. A second
+whole run on the same database, with that row gone and the bench of commit 00019e8, ended SIGNOFF
+OPEN (27 passed, drc open on the 'tool:' row below); runs/signoff.csv is its record. Open work, with every miss in [signoff/pending](signoff/pending):
 
 - M4.S.2, listed with a reason that starts with 'tool:': the kit's SRAM abstracts draw 80 of
   their 314 signal pins 24 nm from their own supply stripe on the same M4 track, and the GDS
   keeps the SRAMs' LEF pins, so the deck marks each gap inside the black box. Tried again with
   signoff 1.6d on r15, r16 and r17: the same 8 markers. `make check-final-sram-gaps`
   (scripts/sram_pin_gaps.py) stands in, failing on any M4.S.2 marker elsewhere. With the stale
-  row removed this is the only open item of r17's sign-off run, so its verdict is not a pass.
+  row removed this is the only open item of r17's sign-off run, so its verdict is OPEN, not a pass.
 - The design has 2.8 times the planned 50,000 cells (137,970 placed in r17).
-- The mutants check passes its bars with four survivors that no test catches yet: 23
-  (`u_clock_ctrl.u_fast_scan_mux.select_test` stuck at 0), 24 (`~rst_core_n` inverted in the
-  enable of `u_cg_acquire`), 26 (`u_cg_acquire.test_enable` stuck at 1) and 105
-  (`u_power_sum.previous_done` stuck at 1).
+- Mutants: r17's first sign-off run passed the bars with four survivors. Commit 00019e8 adds a
+  scan-mode pause to `test=rate_switch` and a late ENABLE inside an STF to `test=apb`, which catch
+  23 and 105 (r17's second whole run: 28 of 30 and 20 of 20). 24
+  (`~rst_core_n` inverted in the enable of `u_cg_acquire`) and 26 (`u_cg_acquire.test_enable`
+  stuck at 1) survive. Both only open the acquire units' clock gate more often (24 also keeps it
+  shut through a reset outside ACQUIRE); a scratch bench that ran each beside the unmutated RTL on
+  every bench run and a directed reset and disable run saw no port differ, and the tool's proof
+  did not finish. This is simulation evidence, not a proof, and no test catches them.
+- The bench has twelve runs, the most that sign-off takes, so a new check must join an existing
+  run. The scan-mode pause raises `scan_mode` inside a packet, which the interface does not
+  promise in operation, and the late-ENABLE check leans on the power levels of the `single` case.
+- With random initial values (a scratch run, not sign-off's), the assertion `write_in_time` in
+  rtl/chip_buffer.sv fires at 1 ns, before the reset has acted.
 - The clock report judges `clk_core` leaves against 420 ps in every mode since commit 701cc30.
   Shift's `clk_core` leaves reach `scan_clk` through the core clock's OR, the mux of the
   requirements' 420 ps case. Against the former 350 ps, shift read 352.0 ps in r16 and reads
