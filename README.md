@@ -110,7 +110,7 @@ OPEN (27 passed, drc open on the 'tool:' row below); runs/signoff.csv is its rec
 - r17's project checks pass: floorplan and scan (898 checks), the clock report (28 lines), SLVT
   3.2%, four-state reset 36/36, scan shift 8/8 and the SRAM pin-gap check with its bad input.
 - `make ci` runs an RTL half and a layout half side by side and leaves out detailed placement
-  (a clean clone of commit 56739d7 ran `.ci/run` in 10 min 32 s).
+  (a clean clone of commit 39280b0 ran `.ci/run` with an empty HOME in 9 min 21 s).
 
 ## Use
 
