@@ -398,6 +398,16 @@ module chan_est #(
   logic             streaming;
   logic [6:0]       stream_count;
 
+  // The properties hold once the reset has acted: before the first reset
+  // the registers hold whatever they powered up with (with random initial
+  // values an assertion here fired at 1 ns). The flag feeds the assertions
+  // alone, so synthesis, which reads no assertion, drops it.
+  logic reset_seen;
+  initial reset_seen = 1'b0;
+  always @(posedge clk) begin
+    if (!rst_n) reset_seen <= 1'b1;
+  end
+
   for (genvar j = 0; j < 4; j++) begin : g_bank
     logic [1:0]         lane;
     logic               s1_hit;
@@ -554,7 +564,7 @@ module chan_est #(
     assign head_im[j]     = entry_im[0];
     assign stream_step[j] = streaming & (stream_count[1:0] == 2'(j));
 
-    a_offset_known : assert property (@(posedge clk) disable iff (!rst_n)
+    a_offset_known : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
       (s1_hit && s1_segment != 3'd0) |-> psi_ready);
   end
 

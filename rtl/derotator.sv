@@ -472,12 +472,22 @@ module derotator (
     loop_freq_delayed <= loop_freq;
   end
 
+  // The properties hold once the reset has acted: before the first reset
+  // the registers hold whatever they powered up with (with random initial
+  // values an assertion here fired at 1 ns). The flag feeds the assertions
+  // alone, so synthesis, which reads no assertion, drops it.
+  logic reset_seen;
+  initial reset_seen = 1'b0;
+  always @(posedge clk) begin
+    if (!rst_n) reset_seen <= 1'b1;
+  end
+
   // Loop latency: a new loop_freq lands within 7 cycles of the last group of
   // the symbol that caused it, before the next symbol's last group samples.
-  loop_latency : assert property (@(posedge clk) disable iff (!rst_n)
+  loop_latency : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     (loop_freq != loop_freq_delayed) && !start_delayed |-> since_last_group <= 4'd7);
 
-  rotate_latency : assert property (@(posedge clk) disable iff (!rst_n)
+  rotate_latency : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     last_group_delayed[1] |-> rot_valid && rot_pos == 3'd7);
 
 endmodule

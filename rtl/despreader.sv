@@ -271,7 +271,17 @@ module despreader (
 
   assign symbol_end = rot_valid & (rot_pos == 3'd7) & ~start;
 
-  despread_latency : assert property (@(posedge clk) disable iff (!rst_n)
+  // The properties hold once the reset has acted: before the first reset
+  // the registers hold whatever they powered up with (with random initial
+  // values an assertion here fired at 1 ns). The flag feeds the assertions
+  // alone, so synthesis, which reads no assertion, drops it.
+  logic reset_seen;
+  initial reset_seen = 1'b0;
+  always @(posedge clk) begin
+    if (!rst_n) reset_seen <= 1'b1;
+  end
+
+  despread_latency : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     $past(symbol_end, 4) && !$past(start, 3) && !$past(start, 2) && !$past(start)
       |-> ds_valid);
 

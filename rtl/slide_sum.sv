@@ -298,8 +298,18 @@ module slide_sum #(
   // Assertions
   // ===========================================================================
 
+  // The properties hold once the reset has acted: before the first reset
+  // the registers hold whatever they powered up with (with random initial
+  // values an assertion here fired at 1 ns). The flag feeds the assertions
+  // alone, so synthesis, which reads no assertion, drops it.
+  logic reset_seen;
+  initial reset_seen = 1'b0;
+  always @(posedge clk) begin
+    if (!rst_n) reset_seen <= 1'b1;
+  end
+
   // Port schedule
-  a_port_single: assert property (@(posedge clk) disable iff (!rst_n)
+  a_port_single: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !(accept && write_valid));
 
 endmodule

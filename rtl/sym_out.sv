@@ -135,10 +135,20 @@ module sym_out (
   // Assertions
   // ===========================================================================
 
-  fifo_bound : assert property (@(posedge clk) disable iff (!rst_n || flush)
+  // The properties hold once the reset has acted: before the first reset
+  // the registers hold whatever they powered up with (with random initial
+  // values an assertion here fired at 1 ns). The flag feeds the assertions
+  // alone, so synthesis, which reads no assertion, drops it.
+  logic reset_seen;
+  initial reset_seen = 1'b0;
+  always @(posedge clk) begin
+    if (!rst_n) reset_seen <= 1'b1;
+  end
+
+  fifo_bound : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen || flush)
     push |-> stored != 4'(DEPTH) || pop);
 
-  stream_hold : assert property (@(posedge clk) disable iff (!rst_n || flush)
+  stream_hold : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen || flush)
     sym_valid && !sym_ready |=> sym_valid && $stable(sym_data));
 
 endmodule
