@@ -322,6 +322,13 @@ foreach iterm $core_loads {
   odb::dbInst_destroy $inst
   odb::dbNet_destroy $gate_net
 }
+# A tap buffer of a single leaf gets no tree level below it and runs a level
+# early: in r18 the one ungated leaf of tap 7 arrived 22 ps ahead of every
+# other clk_core leaf, which took the skew to 83.2 ps against 80. Taps with
+# fewer than min_ungated ungated leaves hand them to the nearest tap that
+# has more.
+set min_ungated 8
+set ungated [merge_small $ungated $taps $min_ungated]
 dict for {tap loads} $ungated {
   lassign [lindex $taps $tap] x y tap_net
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $tap_buffer] [$core_net getName]_t${tap}_buf]
