@@ -358,7 +358,7 @@ signoff: $(BUILD)/final.gds $(BUILD)/synth.v
 	exit $$status
 
 own-checks: check-final-floorplan check-final-pin-bad check-final-clocks check-final-slvt check-final-reset-x \
-            check-final-scan-shift
+            check-final-scan-shift check-model
 
 check-final-floorplan: $(BUILD)/final.odb
 	python3 scripts/check_floorplan.py --odb $(BUILD)/final.odb --floorplan-odb $(BUILD)/2_floorplan.odb \
@@ -474,7 +474,8 @@ $(HANDOFF_SPEF) &: $(BUILD)/final.gds flow/handoff/spef.tcl $(SETTINGS)
 	$(OPENROAD) -log $(BUILD)/logs/handoff_spef.log flow/handoff/spef.tcl
 
 # One session a mode and corner, with that corner's parasitics
-$(HANDOFF_MODELS): $(HANDOFF)/$(TOP)_%.lib: $(HANDOFF_SPEF) flow/handoff/timing_model.tcl $(CONSTRAINTS) $(SETTINGS)
+$(HANDOFF_MODELS): $(HANDOFF)/$(TOP)_%.lib: $(HANDOFF_SPEF) $(HANDOFF_REPORTS)/arrivals_%.txt flow/handoff/timing_model.tcl \
+                   flow/handoff/derate_sdf.py $(CONSTRAINTS) $(SETTINGS)
 	MODE=$(call case_mode,$*) CORNER=$(call case_corner,$*) \
 	  $(OPENROAD) -log $(BUILD)/logs/handoff_model_$*.log flow/handoff/timing_model.tcl
 

@@ -208,8 +208,8 @@ if {$side eq "flat"} {
   # What the comparison holds equal. The model has no clock tree, and its
   # arcs count from its clock pins. A budget that the SDC counts from a
   # register's clock arrival (at_mean_arrival, -reference_pin) goes to the
-  # top as the budget plus that register's arrival in this session, late for
-  # -max and early for -min, as the timer adds it here. clk_core and clk_slow
+  # top as the budget plus the offset that the timer gave it in this
+  # session (budget_offset below). clk_core and clk_slow
   # live on inner pins, so each clock that a budget names is made on the port
   # it comes from, with its flat waveform (clk_core on clk_fast in acquire
   # and track, on scan_clk in shift), and sym_clk is generated on its top
@@ -314,7 +314,56 @@ if {$side eq "flat"} {
   # Port budgets
   # ---------------------------------------------------------------------------
 
-  # A reference pin's arrival is added to the budget, on the same side
+  # The offset that the timer adds to a budget with a reference pin, in ps.
+  # clk_core is generated at its mux output, and the timer adds its source
+  # latency (port to mux) and the reference register's arrival from the mux
+  # each on terms of its own: r18's shift budget at scan_out[0] took 329.1 ps
+  # in setup and 293.5 in hold, where the reference register's own late and
+  # early arrivals from the port are 338.0 and 284.6. So the offset is read
+  # from the timer's paths at a port of the budget: for an input, its
+  # arrival at the port less the clock edge and the budget; for an output,
+  # the target clock delay of its worst path end on that side.
+  proc budget_offset {command ports clock side clock_edge value} {
+    set edge_index [expr {$clock_edge eq "rise" ? 0 : 1}]
+    set edge_mark [expr {$clock_edge eq "rise" ? "^" : "v"}]
+    set edge_time [sta::time_sta_ui [lindex [[sta::find_clock $clock] waveform] $edge_index]]
+    foreach port $ports {
+      set name [lindex $port 1]
+      set found ""
+      if {$command eq "set_input_delay"} {
+        set pin [sta::get_port_pin [get_ports $name]]
+        foreach vertex [$pin vertices] {
+          foreach transition {rise fall} {
+            set paths [$vertex path_iterator $transition $side]
+            while {[$paths has_next]} {
+              set path [$paths next]
+              lassign [$path tag] index corner path_transition path_clock path_edge
+              if {$path_clock ne $clock || $path_edge ne $edge_mark} continue
+              set time [expr {[sta::time_sta_ui [$path arrival]] - $edge_time - $value}]
+              if {$found eq "" || ($side eq "max" ? $time > $found : $time < $found)} {
+                set found $time
+              }
+            }
+            $paths finish
+          }
+        }
+      } else {
+        foreach end [find_timing_paths -to [get_ports $name] -path_delay $side -group_path_count 100 -endpoint_path_count 100] {
+          if {![$end is_output_delay]} continue
+          if {[get_name [$end target_clk]] ne $clock} continue
+          set time [sta::time_sta_ui [$end target_clk_delay]]
+          if {$found eq "" || ($side eq "max" ? $time < $found : $time > $found)} {
+            set found $time
+          }
+        }
+      }
+      if {$found ne ""} {
+        return $found
+      }
+    }
+    return ""
+  }
+
   sta::worst_slack_cmd max
   set delays {}
   set budget_clocks {}
@@ -358,7 +407,12 @@ if {$side eq "flat"} {
     }
     set ports [objects_of [lindex $arguments end]]
     if {$reference ne ""} {
-      set arrival [clock_arrival [get_pins $reference] $clock $side_name $clock_edge]
+      set arrival [budget_offset $command $ports $clock $side_name $clock_edge $value]
+      # A budget whose ports time no path (scan_out outside shift) keeps the
+      # reference register's own arrival; it moves no compared figure
+      if {$arrival eq ""} {
+        set arrival [clock_arrival [get_pins $reference] $clock $side_name $clock_edge]
+      }
       if {$arrival eq ""} {
         error "no $side_name arrival of $clock at reference pin $reference"
       }
@@ -476,6 +530,11 @@ if {$side eq "flat"} {
     }
     lappend lines "$command [join $words] [render $objects]"
   }
+  # The model carries the block's own derates in its arcs
+  # (flow/handoff/timing_model.tcl), so the top's derates, which the chip
+  # applies to its own cells, are set to 1 on the model cell.
+  lappend lines "set_timing_derate -cell_delay -early 1.0 \[get_lib_cells */$::env(TOP)\]"
+  lappend lines "set_timing_derate -cell_delay -late 1.0 \[get_lib_cells */$::env(TOP)\]"
   write_lines $work/top.sdc $lines
 
   set references {}

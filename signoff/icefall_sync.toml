@@ -187,3 +187,13 @@ patch   = "tests/faults/acquire_gate_reset.patch"
 command = "scripts/clock_gate.sh rtl build/checks/clock_gate_fault"
 says    = "CLOCK GATE CHECK FAIL"
 release = true
+
+# The model check on the acquire models with adc_valid's setup arc at SS
+# 20 ps later: the check must refuse it
+[[fault]]
+name    = "model_check"
+build   = "python3 scripts/model_shift_arc.py build/flow/handoff/icefall_sync_acquire_ss.lib build/flow/handoff/icefall_sync_acquire_ss.lib --pin adc_valid --type setup_rising --offset 20"
+command = "make --no-print-directory check-model MODES=acquire THREADS=4"
+says    = "MODEL CHECK acquire ss FAIL"
+needs   = ["build/flow/handoff/icefall_sync_acquire_ss.lib", "build/flow/handoff/icefall_sync_acquire_ff.lib", "build/flow/final.v", "build/flow/handoff/icefall_sync_ss.spef", "build/flow/handoff/icefall_sync_ff.spef", "build/flow/lib/*"]
+release = true

@@ -90,6 +90,27 @@ if {$kind eq "project"} {
 }
 
 # =============================================================================
+# Input slews
+# =============================================================================
+
+# The slew that the specification's driving cell gives at each input, late
+# and early, rising and falling: the Liberty models (timing_model.tcl) are
+# timed at these slews, with the driving cells left out.
+if {$kind eq "project"} {
+  set file [open $reports/input_slews_${mode}_$tag.txt w]
+  puts $file "# port, slew in ps: late rise, late fall, early rise, early fall"
+  foreach port [lsort [lmap object [all_inputs] {get_full_name $object}]] {
+    set object [get_ports $port]
+    set slews {}
+    foreach property {slew_max_rise slew_max_fall slew_min_rise slew_min_fall} {
+      lappend slews [format %.4f [get_property $object $property]]
+    }
+    puts $file [format "%-16s %s" $port [join $slews]]
+  }
+  close $file
+}
+
+# =============================================================================
 # Port slack
 # =============================================================================
 
