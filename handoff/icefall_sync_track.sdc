@@ -28,35 +28,35 @@ if {![info exists ::handoff_corner]} {
 switch -- $::handoff_corner {
   ss {
     # clk_adc: budgets of the inputs adc_data* adc_valid, from
-    # u_adc_fifo.store[12][33]/CLK (mean arrival from the port 100.2)
-    set clock_early(clk_adc)    90.9
-    set clock_late(clk_adc)    109.6
+    # u_adc_fifo.store[3][8]/CLK (mean arrival from the port 99.8)
+    set clock_early(clk_adc)    90.5
+    set clock_late(clk_adc)    109.0
     # pclk: budgets of the inputs paddr* psel penable pwrite pwdata* and
-    # outputs prdata* pready pslverr, from u_reset_apb.chain[0]/CLK (mean
-    # arrival from the port 74.7)
-    set clock_early(pclk)       68.4
-    set clock_late(pclk)        81.0
+    # outputs prdata* pready pslverr, from u_reg_cdc.prdata[18]/CLK (mean
+    # arrival from the port 56.1)
+    set clock_early(pclk)       50.7
+    set clock_late(pclk)        61.4
     # clk_core: budgets of the inputs scan_in* scan_en scan_mode and outputs
-    # sym_clk scan_out*, from u_diff_prod.g_hold[3].line[26][0]/CLK (mean
-    # arrival from the port 332.3)
-    set clock_early(clk_core)  232.2
-    set clock_late(clk_core)   275.0
+    # sym_clk scan_out*, from u_preamble_det.delayed_index[2]/CLK (mean arrival
+    # from the port 335.5)
+    set clock_early(clk_core)  236.4
+    set clock_late(clk_core)   278.7
   }
   ff {
     # clk_adc: budgets of the inputs adc_data* adc_valid, from
-    # u_adc_fifo.store[9][40]/CLK (mean arrival from the port 65.5)
-    set clock_early(clk_adc)    59.8
-    set clock_late(clk_adc)     71.1
+    # u_adc_fifo.store[8][26]/CLK (mean arrival from the port 65.5)
+    set clock_early(clk_adc)    59.7
+    set clock_late(clk_adc)     71.2
     # pclk: budgets of the inputs paddr* psel penable pwrite pwdata* and
-    # outputs prdata* pready pslverr, from
-    # u_reg_cdc.u_acknowledge_sync.meta/CLK (mean arrival from the port 47.8)
-    set clock_early(pclk)       43.9
-    set clock_late(pclk)        51.7
+    # outputs prdata* pready pslverr, from u_reg_cdc.wdata_hold[4]/CLK (mean
+    # arrival from the port 36.8)
+    set clock_early(pclk)       33.6
+    set clock_late(pclk)        40.0
     # clk_core: budgets of the inputs scan_in* scan_en scan_mode and outputs
-    # sym_clk scan_out*, from u_golay_corr.g_stage[4].g_line.line[2][78]/CLK
-    # (mean arrival from the port 232.3)
-    set clock_early(clk_core)  168.8
-    set clock_late(clk_core)   199.0
+    # sym_clk scan_out*, from u_golay_corr.g_stage[3].b_q[79]/CLK (mean arrival
+    # from the port 234.2)
+    set clock_early(clk_core)  171.7
+    set clock_late(clk_core)   201.7
   }
   default {
     error "handoff_corner is $::handoff_corner, not ss or ff"
