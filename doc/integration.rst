@@ -14,7 +14,8 @@ A figure measured on a layout names the run that made it. The layout figures are
 (runs/r18_closure.rst), one ``make signoff`` from an empty build folder with the stages of commit
 2084874, whose sign-off run ended SIGNOFF PASS with 28 checks passed. The bench figures of the rate
 switch name their own run, and figures without a run are design values of the flow's settings and
-constraints. One of the project's own checks is unmet and the model check fails (section 11).
+constraints. One of the project's own checks is unmet and the model check fails (section 11). The
+committed hand-off views and the model check's figures are those of run r19 (section 9).
 
 1. Outline and Orientation
 ==========================
@@ -684,9 +685,18 @@ out the following:
   clock pause of section 4.5 are in no model,
 - the test controls in acquire and track, whose models take ``scan_mode`` and ``scan_en`` at 0 as
   their SDC holds them,
-- on-chip variation derates, which the model writer removes, and input driving cells, which the
-  chip's own drivers replace. Setup and hold are single values, and each output arc holds only
-  its longest path.
+- input driving cells, which the chip's own drivers replace. Each input is timed at the slew
+  that its specified driving cell gives it in the block's flat timing of that mode and corner,
+  and setup and hold are single values.
+
+The models carry the block's on-chip variation derates (5% early and late, 10% on the SRAMs):
+flow/handoff/timing_model.tcl writes the block's delays as SDF, scales them by the mode's derates
+and reads them back before the model writer runs, since the writer sets the SDC's derates aside.
+The chip sets its own derates to 1 on the model cell (``set_timing_derate -cell_delay -early 1.0``
+and ``-late 1.0`` on ``[get_lib_cells */icefall_sync]``), as the model check's top does. Each
+clock-to-output arc has a second timing group for the block's earliest path to that output
+(``min_delay_flag : true``, with an ``sdf_cond`` of its own so that OpenSTA keeps both groups); a
+timer takes the later arc for setup and the earlier one for hold.
 
 The reset ports do carry setup arcs in acquire and track (on r17's models at SS in acquire,
 ``rst_n`` to ``clk_fast`` 5.9 ps, ``adc_rst_n`` to ``clk_fast`` -152 ps and ``presetn`` to
@@ -695,29 +705,32 @@ inside the block. In track the models count from every ``clk_fast`` edge while t
 on one edge in two, so a chip's setup check against a track ``sym_clk`` is one fast period too
 tight unless the chip adds a multicycle path. Hold is not affected.
 
-The models of r18's final database are in handoff/. Until the model check passes (section 9.3),
-the port figures of the flat sign-off (sections 4.3 and 10) are the ones to use.
+The models in handoff/ are those of r19's final database (commit 259ba1b). Until the model check
+passes (section 9.3), the port figures of the flat sign-off (sections 4.3 and 10) are the ones to
+use.
 
 9.3 Model check
 ---------------
 
 ``make check-model`` holds each model to the block's own flat timing at its ports, in every mode
-at both corners, and fails on any figure that differs by more than 5 ps. On r18's models it
-fails in every mode and corner: 2,044 of 2,244 port figures differ by more than 5 ps, the most
-at ``sym_valid`` (+129.7 ps at SS in acquire, +69.4 ps at FF). The models are an open item
-(section 11). On models of the same kind written from r17's final database, the differences had
-the causes listed below.
+at both corners, and fails on any figure that differs by more than 5 ps. A budget that counts
+from a reference register is taken at the offset that the flat timer gives it. On r19's models
+10 of 2,244 port figures differ by more than 5 ps and every other one is within 5 ps:
 
-.. table:: Model check on r17's models
+.. table:: Model check on r19's models, figures beyond 5 ps (model less flat)
 
-   ============  =====================  ===================================================
-   Arc           Model against flat     Cause
-   ============  =====================  ===================================================
-   Input setup   12 to 51 ps better     ``write_timing_model`` drops the 5% derate from the
-                                        setup and hold arcs
-   Output hold   16 to 34 ps better     each output arc holds only the longest path
-   Output setup  12 to 23 ps worse      not found
-   ============  =====================  ===================================================
+   ===========  ===========  ================================  ==============
+   Port         Modes        SS                                FF
+   ===========  ===========  ================================  ==============
+   ``psel``     all three    hold +11.4 ps                     hold +5.9 ps
+   ``scan_en``  shift        setup -8.1 ps, hold +9.9 ps        setup -5.7 ps,
+                                                               hold +5.9 ps
+   ===========  ===========  ================================  ==============
+
+Their cause has not been found. On r18's models, written before the derates, the input slews and
+the earliest-path arcs went in, 2,044 of 2,244 figures differed by more than 5 ps, the most at
+``sym_valid`` (+129.7 ps at SS in acquire): the writer had dropped the derates and kept only the
+latest path of each output arc.
 
 10. Flat Timing
 ===============
@@ -753,21 +766,18 @@ faults and record not applicable), and signoff/pending is empty. The block is si
 sign-off command, but one of the project's own checks is unmet and the hand-off is not complete.
 The open items are the following:
 
-- Clock skew. The clock report reads 83.2 ps of ``clk_core`` skew at SS in acquire and track,
-  against 80 ps (section 4.2). The leaf ``u_reg_cdc.u_request_sync.meta/CLK`` arrives at
-  246.5 ps, 22 ps ahead of the other 18,696. It is the only ungated leaf nearest tap 7, so its tap
-  buffer drives it alone and the tree builder puts no buffer level below it. Without it the skew
-  is 60.9 ps. The fix belongs in the tree stage, which merges a tap's small groups of gated leaves
-  but not of ungated ones, and it reruns every stage from the tree.
+- Clock skew. The clock report reads 83.2 ps of ``clk_core`` skew at SS in acquire and track in
+  r18, against 80 ps (section 4.2): its one ungated leaf at tap 7 ran a tree level early. The tree
+  stage now hands the ungated leaves of small taps to a larger tap (commit f3cda06). In r19, built
+  on that commit, the skew is 86.6 ps (acquire) and 86.5 ps (track) at SS, now set by the late
+  end: the latest leaf is ``scan_lockup_7_0/CLK`` at 392.4 ps in acquire. Its cause has not been
+  traced.
 - Hand-off and release 1.0. ``make handoff`` builds the hand-off views (section 8), and the
-  committed copies in handoff/ match r18's build under sign-off's ``rebuilt`` check, but ``make
-  check-model`` fails (section 9.3), and no rebuild from a second clean run has been compared with
-  the committed copies. The release run (``--release``, which plants the
-  ``[[fault]]`` entries of the project's own checks) has not been run.
-- Random initial values. In a Verilator run of the bench with random initial values (13 seeds),
-  the assertions ``a_offset_known`` (rtl/chan_est.sv, 4 seeds) and ``rotate_latency``
-  (rtl/derotator.sv, 1 seed) fire at 1 ns, before the reset, and stop the run. Sign-off's
-  gate-level runs from random starts pass, since they carry no assertion.
+  committed copies in handoff/ are r19's. ``make check-model`` fails on 10 of 2,244 figures
+  (section 9.3), no rebuild from a second clean run has been compared with the committed copies,
+  and the release run (``--release``, which plants the ``[[fault]]`` entries of the project's own
+  checks) has not been run. r19 has had no whole sign-off run; the sign-off figures of this
+  document are r18's.
 - Bench. The bench has twelve runs, the most that sign-off takes, so a new check must join an
   existing run. Its scan-mode pause raises ``scan_mode`` inside a packet, which the interface does
   not promise in operation, and the late-ENABLE check leans on the power levels of the ``single``

@@ -19,6 +19,7 @@ the ports and registers are in [doc/interface.rst](doc/interface.rst), the integ
 **RTL freeze** is declared at the RTL of commit 4e0b768. Since then one RTL change went in, with
 its reason: commit 2084874 makes the assertions of rtl/chip_buffer.sv hold once the reset has
 acted, after `write_in_time` fired at 1 ns, before the reset, in a run with random initial values.
+Commit 8f24eff does the same for the assertions of five more units, for the same reason.
 At freeze the 53% outline gives a die of 248.13 x 166.86 um (41,403 um2), which the
 specification's locked limits hold as the most the block may take.
 
@@ -93,33 +94,35 @@ the commits ahead of it:
   four-state reset 36 of 36, scan shift through the eight chains 8 of 8, and
   the clock report within its targets on every line but the skew below.
 - `[[fault]]` entries for the project's own checks (floorplan settings, clock insertion, SLVT
-  share, four-state reset, scan shift, clock gates), each seen failing on its bad input outside
+  share, four-state reset, scan shift, clock gates, and the model check with a shifted arc), each but the last seen failing on its bad input outside
   the release run. They run only with `--release`, which has not been run.
 
 Open:
 
-- Clock report: `clk_core` skew 83.2 ps at SS in acquire and track against 80 ps (r18). One leaf,
-  `u_reg_cdc.u_request_sync.meta/CLK`, arrives at 246.5 ps, 22 ps ahead of the other 18,696. It is
-  the only ungated leaf nearest tap 7, so its tap buffer drives it alone and the tree builder puts
-  no buffer level below it; without it the skew is 60.9 ps. The tree stage merges a tap's small
-  groups of gated leaves but not of ungated ones. A trial of that merge for ungated groups under
-  8 leaves, on r18's placed database, gave 8 ungated tap buffers instead of 12 and 60.1 ps of skew
-  at SS on the placement estimate (tree only, before repair). It is not committed, since it reruns
-  every stage from the tree and the figures above are of the stages that r18 ran.
-- Hand-off and release 1.0. `make handoff` built every view from r18's final database in 8 min
-  51 s, each checked as it is written (`make handoff-bad` sees each check refuse its bad input).
-  The LEF, the six Liberty models and the three SDC files are committed in handoff/ and pass
-  sign-off's `rebuilt` check against that build (10 of 10); no rebuild from a second clean run has
-  been compared with them. `make check-model` fails on r18's models in every mode and corner:
-  2,044 of 2,244 port figures differ from flat timing by more than 5 ps, the most at `sym_valid`
-  (+129.7 ps at SS in acquire). On r17's models the causes found were that `write_timing_model`
-  drops the 5% derate from setup and hold arcs and keeps only the longest path of each output
-  arc. The release run (`--release`, with the project's faults) has not been run.
-- With random initial values (a scratch Verilator run of the bench, `+verilator+rand+reset+2`,
-  13 seeds), the assertions `a_offset_known` (rtl/chan_est.sv, 4 seeds) and `rotate_latency`
-  (rtl/derotator.sv, 1 seed) fire at 1 ns, before the reset, and stop the run; `write_in_time`
-  did not fire in any seed. Sign-off's gate-level runs from random starts pass, since they carry
-  no assertion.
+- Run r19 (this session, not yet a whole sign-off run): `make build/flow/final.gds` from an empty
+  build folder on the stages of commit f3cda06, 09:28 to about 12:40, then `make handoff`. ECO
+  stage: setup +32.9 ps at SS in acquire, hold +3.8 ps at FF, no slew or capacitance miss. A
+  partial sign-off run of r19 (slack and clocks only) was started at the end of the session; its
+  verdict is not recorded here. Every figure in Targets and the verdict above stay r18's.
+- Clock report: `clk_core` skew at SS 86.6 ps in acquire and 86.5 ps in track against 80 (r19;
+  r18 83.2). Commit f3cda06 hands ungated leaves of small taps to a larger tap, which removed r18's
+  early lone leaf, but in r19 the late end sets the skew: the latest leaf is
+  `scan_lockup_7_0/CLK` at 392.4 ps (acquire, SS). Its cause has not been traced.
+- Hand-off and release 1.0. The Liberty models now carry the block's derates (the delays are
+  written as SDF, scaled by the mode's derates and read back before `write_timing_model`), each
+  input is timed at the slew its specified driving cell gives, and each clock-to-output arc has an
+  earliest-path twin, so hold at an output is timed from the block's earliest path. The committed
+  views in handoff/ are r19's (commit 259ba1b). `make check-model` on r19's models still fails:
+  10 of 2,244 port figures differ from flat timing by more than 5 ps (r18's models with the former
+  writer: 2,044). They are `psel` hold, +11.4 ps at SS and +5.9 ps at FF in every mode, and
+  `scan_en` in shift, setup -8.1 and hold +9.9 ps at SS, -5.7 and +5.9 ps at FF; their cause has
+  not been found. Every other figure is within 5 ps. The release run (`--release`, with the
+  project's faults, now including the model check's shifted arc) has not been run, and no rebuild
+  of the committed views from a second clean run has been compared with them.
+- Closed this session: with random initial values the assertions of chan_est, derotator,
+  despreader, slide_sum and sym_out hold once the reset has acted (commit 8f24eff); a scratch
+  Verilator run of the bench (`+verilator+rand+reset+2`, `--x-initial unique`, test `workload`)
+  passes 13 of 13 seeds, where `a_offset_known` and `rotate_latency` had fired at 1 ns.
 - The bench has twelve runs, the most that sign-off takes, so a new check must join an existing
   run. The scan-mode pause raises `scan_mode` inside a packet, which the interface does not
   promise in operation, and the late-ENABLE check leans on the power levels of the `single` case.
