@@ -66,3 +66,16 @@ were beyond 5 ps; with the input slews as well, 1 (``sym_ready`` hold, +5.68 ps)
 ``scan_out`` and ``scan_en`` figures on r18 led to the reading of reference-pin budgets at the
 timer's own offsets (``scan_out[0]``: 329.1 ps in setup and 293.5 ps in hold, where the reference
 register's own late and early arrivals are 338.0 and 284.6 ps).
+
+Partial sign-off run
+====================
+
+``signoff run signoff/icefall_sync.toml -D build=build/flow --only slack,clocks --out
+build/signoff/r19_timing -j 8`` on r19's final database: slack 66 of 66 items passed (512 s),
+clocks 36 of 36 (931 s); figures setup slack +32.9 ps, hold slack +3.8 ps. The other checks were
+not run on r19.
+
+CI
+==
+
+``.ci/run`` on a clean clone of 259ba1b with an empty HOME ran in 8 min 58 s with no failed target.

@@ -102,8 +102,10 @@ Open:
 - Run r19 (this session, not yet a whole sign-off run): `make build/flow/final.gds` from an empty
   build folder on the stages of commit f3cda06, 09:28 to about 12:40, then `make handoff`. ECO
   stage: setup +32.9 ps at SS in acquire, hold +3.8 ps at FF, no slew or capacitance miss. A
-  partial sign-off run of r19 (slack and clocks only) was started at the end of the session; its
-  verdict is not recorded here. Every figure in Targets and the verdict above stay r18's.
+  partial sign-off run of r19 (slack and clocks only) passed both: 66 of 66 and 36 of 36 items,
+  setup slack +32.9 ps, hold slack +3.8 ps. No other check has run on r19, so every figure in
+  Targets and the verdict above stay r18's. `.ci/run` on a clean clone of 259ba1b with an empty
+  HOME ran in 8 min 58 s with no failed target.
 - Clock report: `clk_core` skew at SS 86.6 ps in acquire and 86.5 ps in track against 80 (r19;
   r18 83.2). Commit f3cda06 hands ungated leaves of small taps to a larger tap, which removed r18's
   early lone leaf, but in r19 the late end sets the skew: the latest leaf is
