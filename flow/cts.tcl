@@ -493,7 +493,7 @@ set lockup_lift_levels 2
 set lifted {}
 set kept {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $lockup_cell} continue
+  if {![is_lockup_latch $inst]} continue
   set clock_pin [$inst findITerm CLK]
   lassign [$clock_pin getAvgXY] found lx ly
   set levels 0

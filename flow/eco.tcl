@@ -153,7 +153,7 @@ proc relink_lockups {} {
   set block [ord::get_db_block]
   set relinked {}
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $::lockup_cell} continue
+    if {![is_lockup_latch $inst]} continue
     set clock_pin [$inst findITerm CLK]
     set net [$clock_pin getNet]
     set driver [$net getFirstOutput]

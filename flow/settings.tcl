@@ -90,6 +90,15 @@ set routability_driven 0
 
 set scan_chains        8
 set lockup_cell        DLLx1_ASAP7_75t_L
+# Lockup latches are known by the name that scan_stitch.tcl gives them and by
+# their kind, not by the stitched master alone: r19's placement repair resized
+# scan_lockup_7_0 to DLLx2_ASAP7_75t_R, so the tree stage, which matched
+# lockup_cell, left it on its leaf net, where its falling edge came 45 ps
+# after the rising edge at SS and set the clk_core skew (86.6 ps against 80)
+proc is_lockup_latch {inst} {
+  return [expr {[string match scan_lockup_* [$inst getName]]
+                && [string match DLLx*_ASAP7_75t_* [[$inst getMaster] getName]]}]
+}
 set scan_out_gate      AND2x2_ASAP7_75t_L
 set scan_enable_buffer BUFx4_ASAP7_75t_L
 set scan_enable_tile   32.4
