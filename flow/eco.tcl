@@ -209,6 +209,75 @@ proc relink_lockups {} {
   return $relinked
 }
 
+# A data input whose net reaches more than one cell gets a buffer beside its
+# pin. The placement stage buffers every data port, but scan_en's net was
+# split afterwards by the placement repair: in r19 it ran from its pin on the
+# south edge to two fanout buffers far inside, so that the port saw 13.5 fF
+# of wire. A Liberty model lumps that into the pin's capacitance, and the
+# model check's driver then took 21.6 ps where flat timing, on the wire's
+# RC, took about 13: scan_en's slack in shift differed by 8 to 9 ps at SS
+# (setup and hold). With a buffer beside the pin the port sees one input.
+set port_buffer_cell BUFx6f_ASAP7_75t_R
+set port_buffer_clock_ports {clk_fast clk_adc pclk scan_clk}
+proc buffer_input_ports {} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::port_buffer_cell]
+  set buffered {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $::port_buffer_clock_ports} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    set loads [$net getITerms]
+    if {[llength $loads] < 2} continue
+    lassign [$bterm getFirstPinLocation] found px py
+    if {!$found} {
+      error "ECO ports: [$bterm getName] has no placed pin"
+    }
+    set name [regsub -all {[^A-Za-z0-9_]} [$bterm getName] _]
+    set buffer [odb::dbInst_create $block $master port_buffer_$name]
+    set inner [odb::dbNet_create $block port_buffer_${name}_net]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+    # Beside the pin, inside the core; legalized below
+    set core [$block getCoreArea]
+    set x [expr {min(max($px, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max($py, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend buffered "[$bterm getName] ([llength $loads] loads)"
+  }
+  if {[llength $buffered]} {
+    # Only the new buffers move in legalization
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] eq "PLACED" && ![string match port_buffer_* [$inst getName]]} {
+        $inst setPlacementStatus LOCKED
+      }
+    }
+    detailed_placement
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus PLACED
+      }
+    }
+    # The loads' nets keep their wires but for the new net's
+    foreach inst [$block getInsts] {
+      if {![string match port_buffer_* [$inst getName]]} continue
+      lassign [$inst getLocation] bx by
+      puts "ECO ports: [$inst getName] at ([expr {$bx / 1000.0}], [expr {$by / 1000.0}]) um"
+    }
+  }
+  puts "ECO ports: [llength $buffered] data inputs buffered beside their pins: [join $buffered {, }]"
+  return $buffered
+}
+
 if {$step eq "rules"} {
   # Global routing follows the edits: a relinked latch needs a guide to its
   # new net
@@ -231,8 +300,9 @@ if {$step eq "rules"} {
   }
   puts "ECO rules: [llength $moved] nets moved to a rule of double spacing: $moved"
   set relinked [relink_lockups]
+  set buffered [buffer_input_ports]
   set rerouted [reroute_listed]
-  if {![llength $moved] && ![llength $relinked] && ![llength $rerouted]} {
+  if {![llength $moved] && ![llength $relinked] && ![llength $buffered] && ![llength $rerouted]} {
     file copy -force $build/$input $build/$output
     exit
   }

@@ -148,8 +148,11 @@ read_spef $handoff/${top}_$tag.spef
 # Every cell and net delay is written as SDF, scaled by the recorded
 # derates (flow/handoff/derate_sdf.py: early factors on minimum values, late
 # on maximum ones, a library cell's own factor over the design's) and read
-# back, so that the writer's arcs hold derated delays. Timing checks keep
-# their values, as the timer does not derate them either.
+# back, so that the writer's arcs hold derated delays. The script writes
+# each pin pair as one unconditional delay, the earliest and latest of its
+# conditional arcs, since the timer matches no COND entry when it reads them
+# back, and leaves the timing checks out, so that the timer computes them
+# from the library as flat timing does (its header says why).
 array set factor {cell_delay,early 1.0 cell_delay,late 1.0 net_delay,early 1.0 net_delay,late 1.0}
 set own_factors {}
 foreach derate $derates {
