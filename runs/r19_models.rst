@@ -79,3 +79,51 @@ CI
 ==
 
 ``.ci/run`` on a clean clone of 259ba1b with an empty HOME ran in 8 min 58 s with no failed target.
+
+Causes found on r19's database
+==============================
+
+Clock skew. A dump of every ``clk_core`` leaf's arrival at SS in acquire (scripts/clock_report.tcl's
+figures, one line a leaf) puts all leaves but one between 276.1 and 330.3 ps (midway of early and
+late); without ``scan_lockup_7_0`` the skew is 54.2 ps. That latch opens on the falling edge, and
+``report_checks -format full_clock_expanded`` to its D pin shows the fall reaching it 45.2 ps
+after the rise, 22 ps of it in the core clock's OR3 (39.1 ps fall against 17.2 rise). The tree
+stage lifts lockup latches up their tree for this reason, but it knew them by the stitched master
+``DLLx1_ASAP7_75t_L``: its log lists 7_1, 7_2 and 7_3 and not 7_0, which the placement stage's
+repair had resized to ``DLLx2_ASAP7_75t_R`` (the master read from 5_scan_stitch.odb and
+6_placed.odb). Commit e7f0a7e knows them by name and kind; the tree stage alone, run again on
+r19's 6_placed.odb, lifted 7_0 by two levels and gave 49.9 ps of skew at SS in acquire and track
+on the placement estimate.
+
+Model check. ``psel``'s worst hold path (to ``u_reg_cdc.pready``) took 69.2 ps from the port in
+flat timing and 79.6 ps in the model writer's session: the AO32's fall from B1 read 31.0 ps there
+against 20.8. The kit's cells give a pin pair several conditional arcs; write_sdf writes one
+IOPATH for each, and on reading them back the timer annotates the unconditional one onto every
+arc and matches none of the COND entries (seen on a one-cell netlist: with the COND entries set to
+5 ps and the unconditional one to 99, every arc read 99; with the unconditional one removed, the
+COND entries were not read at all). Each arc so took the slowest condition, and hold at ``psel``
+was 11.4 ps optimistic. The read-back SDF's timing checks also replaced the library's conditional
+checks (3.00 ps of hold at ``pready`` against 4.16 in flat timing). Commit 81934af writes each
+pin pair as one unconditional IOPATH with the smallest minimum and the largest maximum of its
+entries and leaves the checks out. r19's six models rebuilt with it (timing_model.tcl run by hand
+on r19's database) and checked per mode:
+
+::
+
+   MODEL CHECK acquire ss PASS: 366 values compared, 0 beyond 5 ps, largest +2.67 ps (sym_valid)
+   MODEL CHECK acquire ff PASS: 366 values compared, 0 beyond 5 ps, largest +1.31 ps (adc_data[10])
+   MODEL CHECK track ss PASS: 366 values compared, 0 beyond 5 ps, largest +2.67 ps (sym_valid)
+   MODEL CHECK shift ss FAIL: 390 values compared, 2 beyond 5 ps, largest +8.96 ps (scan_en)
+   MODEL CHECK shift ff FAIL: 390 values compared, 2 beyond 5 ps, largest -5.73 ps (scan_en)
+
+(track at FF was not rebuilt). ``scan_en`` is the one data input whose port net reaches two cells
+(two fanout buffers, 13.5 fF of pin capacitance in the model, most of it wire); the model's
+driving cell takes 21.6 ps into that lumped capacitance where flat timing, on the wire's RC, takes
+about 13, so the data arrives later in the model: setup -8.1 and hold +9.0 ps at SS. Commit 81934af
+also has the ECO stage's rule step put a buffer beside such a pin; on r19's routed database, up to
+global route, it placed one buffer, ``port_buffer_scan_en``, at (71.604, 2.43) um.
+
+``make check-model-bad`` on the rebuilt acquire SS model (the bad input of the model check's
+``[[fault]]``, adc_valid's setup arc 20 ps later) fails as it should: ``MODEL CHECK acquire ss FAIL:
+366 values compared, 1 beyond 5 ps, largest -18.02 ps (adc_valid)``, with adc_valid's setup slack
+499.09 ps on the real model and 479.09 ps on the shifted one; the target exits 0.
