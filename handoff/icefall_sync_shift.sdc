@@ -29,13 +29,14 @@ switch -- $::handoff_corner {
   ss {
     # clk_core: budgets of the inputs scan_in* scan_en scan_mode rst_n
     # adc_rst_n presetn and outputs scan_out* sym_clk, from
-    # u_golay_corr.g_stage[5].b_q[86]/CLK (mean arrival from the port 313.9)
-    set clock_early(clk_core)  236.2
-    set clock_late(clk_core)   279.0
+    # u_golay_corr.g_stage[6].g_line.line[13][26]/CLK (mean arrival from the
+    # port 314.0)
+    set clock_early(clk_core)  235.9
+    set clock_late(clk_core)   279.4
     # clk_adc: budgets of the inputs adc_data* adc_valid, from
-    # u_adc_fifo.store[3][8]/CLK (mean arrival from the port 99.8)
-    set clock_early(clk_adc)    90.5
-    set clock_late(clk_adc)    109.0
+    # u_adc_fifo.store[5][29]/CLK (mean arrival from the port 99.6)
+    set clock_early(clk_adc)    90.4
+    set clock_late(clk_adc)    108.8
     # pclk: budgets of the inputs paddr* psel penable pwrite pwdata* and
     # outputs prdata* pready pslverr, from u_reg_cdc.prdata[18]/CLK (mean
     # arrival from the port 56.1)
@@ -45,13 +46,13 @@ switch -- $::handoff_corner {
   ff {
     # clk_core: budgets of the inputs scan_in* scan_en scan_mode rst_n
     # adc_rst_n presetn and outputs scan_out* sym_clk, from
-    # u_golay_corr.g_stage[3].b_q[79]/CLK (mean arrival from the port 221.0)
-    set clock_early(clk_core)  171.7
-    set clock_late(clk_core)   201.7
+    # u_chip_buffer.slot_data[34]/CLK (mean arrival from the port 221.1)
+    set clock_early(clk_core)  171.9
+    set clock_late(clk_core)   201.8
     # clk_adc: budgets of the inputs adc_data* adc_valid, from
-    # u_adc_fifo.store[8][26]/CLK (mean arrival from the port 65.5)
+    # u_adc_fifo.store[2][7]/CLK (mean arrival from the port 65.3)
     set clock_early(clk_adc)    59.7
-    set clock_late(clk_adc)     71.2
+    set clock_late(clk_adc)     70.9
     # pclk: budgets of the inputs paddr* psel penable pwrite pwdata* and
     # outputs prdata* pready pslverr, from u_reg_cdc.wdata_hold[4]/CLK (mean
     # arrival from the port 36.8)

@@ -28,35 +28,35 @@ if {![info exists ::handoff_corner]} {
 switch -- $::handoff_corner {
   ss {
     # clk_adc: budgets of the inputs adc_data* adc_valid, from
-    # u_adc_fifo.store[3][8]/CLK (mean arrival from the port 99.8)
-    set clock_early(clk_adc)    90.5
-    set clock_late(clk_adc)    109.0
+    # u_adc_fifo.store[5][29]/CLK (mean arrival from the port 99.6)
+    set clock_early(clk_adc)    90.4
+    set clock_late(clk_adc)    108.8
     # pclk: budgets of the inputs paddr* psel penable pwrite pwdata* and
     # outputs prdata* pready pslverr, from u_reg_cdc.prdata[18]/CLK (mean
     # arrival from the port 56.1)
     set clock_early(pclk)       50.7
     set clock_late(pclk)        61.4
     # clk_core: budgets of the inputs scan_in* scan_en scan_mode and outputs
-    # sym_clk scan_out*, from u_preamble_det.delayed_index[2]/CLK (mean arrival
-    # from the port 335.5)
-    set clock_early(clk_core)  236.4
-    set clock_late(clk_core)   278.7
+    # sym_clk scan_out*, from u_golay_corr.g_stage[6].a_q[20]/CLK (mean arrival
+    # from the port 335.6)
+    set clock_early(clk_core)  236.2
+    set clock_late(clk_core)   279.2
   }
   ff {
     # clk_adc: budgets of the inputs adc_data* adc_valid, from
-    # u_adc_fifo.store[8][26]/CLK (mean arrival from the port 65.5)
+    # u_adc_fifo.store[2][7]/CLK (mean arrival from the port 65.3)
     set clock_early(clk_adc)    59.7
-    set clock_late(clk_adc)     71.2
+    set clock_late(clk_adc)     70.9
     # pclk: budgets of the inputs paddr* psel penable pwrite pwdata* and
     # outputs prdata* pready pslverr, from u_reg_cdc.wdata_hold[4]/CLK (mean
     # arrival from the port 36.8)
     set clock_early(pclk)       33.6
     set clock_late(pclk)        40.0
     # clk_core: budgets of the inputs scan_in* scan_en scan_mode and outputs
-    # sym_clk scan_out*, from u_golay_corr.g_stage[3].b_q[79]/CLK (mean arrival
-    # from the port 234.2)
-    set clock_early(clk_core)  171.7
-    set clock_late(clk_core)   201.7
+    # sym_clk scan_out*, from u_chip_buffer.slot_data[34]/CLK (mean arrival
+    # from the port 234.3)
+    set clock_early(clk_core)  171.9
+    set clock_late(clk_core)   201.8
   }
   default {
     error "handoff_corner is $::handoff_corner, not ss or ff"
