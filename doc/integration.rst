@@ -10,12 +10,12 @@ forwarded core clock, ``sym_clk``. The block is one flat level in ASAP7, signed 
 and ``shift``. Its ports and registers are specified in the interface document (doc/interface.rst)
 and its design in the specification (doc/plan.rst).
 
-A figure measured on a layout names the run that made it. The layout figures are those of run r18
-(runs/r18_closure.rst), one ``make signoff`` from an empty build folder with the stages of commit
-2084874, whose sign-off run ended SIGNOFF PASS with 28 checks passed. The bench figures of the rate
-switch name their own run, and figures without a run are design values of the flow's settings and
-constraints. One of the project's own checks is unmet and the model check fails (section 11). The
-committed hand-off views and the model check's figures are those of run r19 (section 9).
+A figure measured on a layout names the run that made it. The timing, clock, model and hand-off
+figures are those of run r20 (runs/r20_release.rst), the clean build and release sign-off of
+release 1.0 (commit 445aef3, section 11); the placement, power and SRAM figures name r18
+(runs/r18_closure.rst), whose floorplan r20 shares. The bench figures of the rate switch name
+their own run, and figures without a run are design values of the flow's settings and
+constraints.
 
 1. Outline and Orientation
 ==========================
@@ -252,31 +252,35 @@ largest insertion delay from the clock's port, with the skew. A leaf belongs to 
 clock that reaches it, so ``clk_fast`` and ``clk_slow`` count only the flops of the clock control
 (and, for ``clk_fast``, a lockup latch of chain 7), and ``sym_clk`` has no leaves. The targets are
 420 ps for ``clk_core`` leaves, 350 ps for every other leaf, and 80 ps of skew per clock in acquire
-and track. The figures of r18's final database are listed below, in ps, for balancing at chip level.
+and track. The figures of r20's final database (the release, section 11) are listed below, in ps,
+for balancing at chip level.
 
-.. table:: Insertion delay and skew, r18 (extracted), ps
+.. table:: Insertion delay and skew, r20 (extracted), ps
 
    ========  ==============  ======  =======  ======  =======  =======  ======  =======
    Clock     Modes           Leaves  SS mean  SS max  SS skew  FF mean  FF max  FF skew
    ========  ==============  ======  =======  ======  =======  =======  ======  =======
-   clk_core  acquire         18,697  311.2    358.5   83.2     219.7    263.3   67.4
-   clk_core  track           18,697  332.3    381.6   83.2     232.3    276.8   67.4
-   clk_core  shift           18,697  310.0    356.6   83.2     218.2    261.3   67.4
-   clk_adc   all             1,067   100.2    114.0   61.8     65.5     75.4    42.6
-   pclk      all             79      74.7     87.6    9.4      47.8     57.0    8.0
-   clk_fast  acquire, track  11      115.6    141.2   17.2     74.3     90.8    11.6
-   clk_slow  acquire, track  5       105.0    114.9   0.2      65.8     71.7    0.2
-   scan_clk  shift           16      100.3    130.1   42.2     63.3     83.6    28.8
+   clk_core  acquire         18,697  314.5    357.4   53.6     221.9    258.5   45.2
+   clk_core  track           18,697  335.6    380.5   53.6     234.3    272.0   45.2
+   clk_core  shift           18,697  314.0    356.5   53.6     221.1    257.5   45.2
+   clk_adc   all             1,067   99.6     113.7   60.1     65.3     76.8    42.4
+   pclk      all             79      56.1     64.8    23.7     36.8     43.0    17.0
+   clk_fast  acquire, track  11      118.1    145.9   19.3     76.3     95.1    13.8
+   clk_slow  acquire, track  5       104.1    114.0   0.1      65.1     71.0    0.2
+   scan_clk  shift           16      101.8    134.6   46.7     64.6     87.7    32.7
    ========  ==============  ======  =======  ======  =======  =======  ======  =======
 
-The ``clk_core`` skew at SS in acquire and track, 83.2 ps, is over its 80 ps target and is an
-open item (section 11). It comes from one leaf, ``u_reg_cdc.u_request_sync.meta/CLK``, which
-arrives at 246.5 ps, and without it the skew is 60.9 ps. Every other figure is within its target.
+Every figure is within its target. The ``clk_core`` skew was over its 80 ps target in r18 (83.2
+ps, one early ungated leaf) and r19 (86.6 ps): in r19 the lockup latch ``scan_lockup_7_0``, which
+opens on the falling edge, stayed on its leaf net, where the fall arrives 45 ps after the rise at
+SS (22 ps of it in the core clock's OR3), because the placement stage had resized it and the tree
+stage knew lockup latches by their stitched master. The tree stage now knows them by name and kind
+(commit e7f0a7e) and lifts it two levels up its tree, as the others.
 
 The mean is the block's clock latency at each port for chip timing, because the ADC and APB budgets
 count from the mean arrival of ``clk_adc`` and ``pclk`` at the registers (section 6.2). The
 deserializer's launch and the APB master therefore see the block as a load whose clock arrives
-100.2 ps (``clk_adc``) and 74.7 ps (``pclk``) after its port at SS in r18. Both instances are
+99.6 ps (``clk_adc``) and 56.1 ps (``pclk``) after its port at SS in r20. Both instances are
 built from one database and present the same figures. The delay from ``clk_fast`` to the
 ``sym_clk`` pin is not in the clock report, and it is given by the Liberty models' arc from
 ``clk_fast`` to ``sym_clk`` (section 9).
@@ -397,7 +401,7 @@ asynchronous clear. Chain 7 holds every domain other than the core, with a locku
 flop passes its inverted output down the chain, so a chain of an odd number of flops inverts its
 data. The chains of r18 are listed below.
 
-.. table:: Scan chains, r18
+.. table:: Scan chains, r18 and r20
 
    =======  ========================  ==========  ==============  ==========================  =========
    Chain    Ports                     Flops       Lockup latches  Domains                     scan_out
@@ -406,8 +410,8 @@ data. The chains of r18 are listed below.
    7        scan_in[7], scan_out[7]   2,476       4               core, adc, apb, fast, slow  true
    =======  ========================  ==========  ==============  ==========================  =========
 
-The scan shift simulation (scripts/scan_shift.sh) passes through all eight chains of r18's final
-netlist.
+The scan shift simulation (scripts/scan_shift.sh) passes through all eight chains of r18's and
+r20's final netlists.
 
 5.2 Scan protocol
 -----------------
@@ -633,7 +637,7 @@ at chip level.
 ``make handoff`` writes the hand-off views of the final database into build/flow/handoff/ and
 checks each view as it is written. ``make handoff-views`` copies the LEF, the Liberty models and the
 SDC into handoff/ of the repository, so that they can be read without a build. The committed
-copies come from r18's final database (``make handoff``, 8 min 51 s), and the sign-off
+copies come from r20's final database (``make -j6 handoff THREADS=2``, 6 min 9 s), and the sign-off
 configuration's ``[[rebuilt]]`` entries hold each of them equal to the one built from the final
 database. ``make signoff`` builds the views ahead of the sign-off run. The files are listed below.
 
@@ -688,10 +692,20 @@ out the following:
 - input driving cells, which the chip's own drivers replace. Each input is timed at the slew
   that its specified driving cell gives it in the block's flat timing of that mode and corner,
   and setup and hold are single values.
+- the resistance of the port nets inside the block: a pin's capacitance is its net's whole
+  capacitance, lumped, so a chip's driver sees it undivided. Every data input meets a buffer
+  beside its pin (the ECO stage adds one where a port's net reaches more than one cell, as
+  ``scan_en``'s did in r19 with 13.5 fF, which moved its slack in shift by 8 to 9 ps at SS), so
+  each input net is short.
 
 The models carry the block's on-chip variation derates (5% early and late, 10% on the SRAMs):
 flow/handoff/timing_model.tcl writes the block's delays as SDF, scales them by the mode's derates
 and reads them back before the model writer runs, since the writer sets the SDC's derates aside.
+The kit's cells give one pin pair several arcs, each under its own condition, and the timer reads
+back only the unconditional entry of an SDF file, onto every arc; the script therefore writes each
+pin pair as one entry that holds the earliest and the latest of its arcs, as a timer that weighs
+every condition takes them, and leaves the timing checks to the library (flow/handoff/derate_sdf.py
+says why). Written otherwise, hold at ``psel`` was 11.4 ps optimistic in r19's models.
 The chip sets its own derates to 1 on the model cell (``set_timing_derate -cell_delay -early 1.0``
 and ``-late 1.0`` on ``[get_lib_cells */icefall_sync]``), as the model check's top does. Each
 clock-to-output arc has a second timing group for the block's earliest path to that output
@@ -705,32 +719,34 @@ inside the block. In track the models count from every ``clk_fast`` edge while t
 on one edge in two, so a chip's setup check against a track ``sym_clk`` is one fast period too
 tight unless the chip adds a multicycle path. Hold is not affected.
 
-The models in handoff/ are those of r19's final database (commit 259ba1b). Until the model check
-passes (section 9.3), the port figures of the flat sign-off (sections 4.3 and 10) are the ones to
-use.
+The models in handoff/ are those of r20's final database (commit 2b43c1a), and the model check
+passes on them (section 9.3).
 
 9.3 Model check
 ---------------
 
 ``make check-model`` holds each model to the block's own flat timing at its ports, in every mode
 at both corners, and fails on any figure that differs by more than 5 ps. A budget that counts
-from a reference register is taken at the offset that the flat timer gives it. On r19's models
-10 of 2,244 port figures differ by more than 5 ps and every other one is within 5 ps:
+from a reference register is taken at the offset that the flat timer gives it. On r20's models
+(the own checks of the release run, section 11) it passes in every mode at both corners:
 
-.. table:: Model check on r19's models, figures beyond 5 ps (model less flat)
+.. table:: Model check on r20's models (model less flat, largest difference)
 
-   ===========  ===========  ================================  ==============
-   Port         Modes        SS                                FF
-   ===========  ===========  ================================  ==============
-   ``psel``     all three    hold +11.4 ps                     hold +5.9 ps
-   ``scan_en``  shift        setup -8.1 ps, hold +9.9 ps        setup -5.7 ps,
-                                                               hold +5.9 ps
-   ===========  ===========  ================================  ==============
+   =======  ========  ==============================  ==============================
+   Mode     Compared  SS                              FF
+   =======  ========  ==============================  ==============================
+   acquire  366       +2.65 ps (``sym_valid``)        +1.32 ps (``adc_data[47]``)
+   track    366       +2.65 ps (``sym_valid``)        +1.32 ps (``adc_data[47]``)
+   shift    390       +2.00 ps (``adc_data[46]``)     +1.32 ps (``adc_data[50]``)
+   =======  ========  ==============================  ==============================
 
-Their cause has not been found. On r18's models, written before the derates, the input slews and
-the earliest-path arcs went in, 2,044 of 2,244 figures differed by more than 5 ps, the most at
-``sym_valid`` (+129.7 ps at SS in acquire): the writer had dropped the derates and kept only the
-latest path of each output arc.
+2,244 figures were compared, none beyond 5 ps, none on one side only and no port missing. On r19's
+models 10 figures were beyond 5 ps: hold at ``psel`` (+11.4 ps at SS), whose cause was the SDF
+round trip's loss of the conditional arcs (section 9.2), and ``scan_en`` in shift (-8.1 ps setup,
++9.9 ps hold at SS), whose cause was its unbuffered port net (section 9.2). ``make
+check-model-bad`` shifts the acquire SS model's setup arc of ``adc_valid`` by 20 ps and must be
+refused; on r19's rebuilt model it was (``adc_valid`` -18.02 ps, beyond the tolerance), and the
+release run's ``[[fault]]`` of the same kind is listed in section 11.
 
 10. Flat Timing
 ===============
@@ -738,46 +754,50 @@ latest path of each output arc.
 The block is signed off flat. ``icefall_sync`` is its only level and has no partitions, so every
 path is timed in one analysis per mode and corner on the whole netlist, with extracted
 parasitics, 5% on-chip variation and propagated clocks. No timing budget is shared out between
-levels inside the block. The sign-off slacks of r18 are listed below, in ps.
+levels inside the block. The sign-off slacks of r20's release run are listed below, in ps.
 
-.. table:: Sign-off slack, r18, ps
+.. table:: Sign-off slack, r20 release run, ps
 
    ========  =========  ========  =========  ========  =========  ========
    Mode      Setup SS   Hold SS   Setup TT   Hold TT   Setup FF   Hold FF
    ========  =========  ========  =========  ========  =========  ========
-   acquire   +9.0       +24.7     +138.8     +14.1     +199.4     +4.3
-   track     +241.8     +24.7     +367.5     +14.1     +380.5     +4.3
-   shift     +241.8     +24.7     +474.2     +14.1     +604.4     +4.3
+   acquire   +33.5      +22.9     +151.6     +12.3     +197.1     +2.2
+   track     +305.3     +22.9     +354.5     +12.3     +379.1     +2.2
+   shift     +347.3     +22.6     +551.3     +12.3     +666.3     +2.2
    ========  =========  ========  =========  ========  =========  ========
 
-The worst setup path at SS in acquire runs from ``u_chip_buffer.head[0]`` to
+In r18 the worst setup path at SS in acquire ran from ``u_chip_buffer.head[0]`` to
 ``u_chip_buffer.rep_chips[8]``, beside the chip buffer's first SRAM bank.
 
 At chip level an instance can be timed through its Liberty models (section 9) or flat, from
-``icefall_sync.v`` with the SPEF of the corner, and it is timed flat while the model check fails.
-Timed flat, each instance takes its mode's SDC (section 6), with the exceptions of section 6.3
+``icefall_sync.v`` with the SPEF of the corner; the models agree with flat timing within 5 ps at
+every port (section 9.3). Timed flat, each instance takes its mode's SDC (section 6), with the exceptions of section 6.3
 applied to the instance's own cells and pins.
 
 11. Open Items
 ==============
 
-r18's sign-off run ended SIGNOFF PASS with 28 checks passed (frozen, antenna, rebuilt, levels,
-faults and record not applicable), and signoff/pending is empty. The block is signed off by the
-sign-off command, but one of the project's own checks is unmet and the hand-off is not complete.
+Release 1.0 is commit 445aef3. Its release sign-off run (r20, ``signoff run
+signoff/icefall_sync.toml --release``, which also plants the ``[[fault]]`` entries of the project's
+own checks) ended SIGNOFF PASS with 30 checks passed (lock, frozen, antenna and levels not applicable), and signoff/pending is empty. The build it judged is r20's, from a
+clean checkout on an empty build folder (runs/r20_release.rst says how it was run, with one stop
+and restart of the make as its ECO stage began). The project's own checks on r20's final database
+all pass: the floorplan and scan check (1,114 checks, and its pin bad input refused), the clock
+report (section 4.2), the SLVT share (3.4%), the four-state reset simulation (36 of 36), the scan
+shift through the eight chains (8 of 8) and the model check (section 9.3). The figures of
+sections 2, 3, 4.3, 6 and 7 that name r18 (pin positions, supply straps, IR drop and power, the
+stream's slack against ``sym_clk``, exception and crossing counts, SRAM placement) were not
+measured again on r20, whose floorplan script and constraints are r18's; the chains of section 5.1
+are the same in both. runs/signoff.csv, the sign-off record, has r20's setup and hold slack and r18's other
+figures, since a record is written in a run of its own and only the slack check was run for it.
 The open items are the following:
 
-- Clock skew. The clock report reads 83.2 ps of ``clk_core`` skew at SS in acquire and track in
-  r18, against 80 ps (section 4.2): its one ungated leaf at tap 7 ran a tree level early. The tree
-  stage now hands the ungated leaves of small taps to a larger tap (commit f3cda06). In r19, built
-  on that commit, the skew is 86.6 ps (acquire) and 86.5 ps (track) at SS, now set by the late
-  end: the latest leaf is ``scan_lockup_7_0/CLK`` at 392.4 ps in acquire. Its cause has not been
-  traced.
-- Hand-off and release 1.0. ``make handoff`` builds the hand-off views (section 8), and the
-  committed copies in handoff/ are r19's. ``make check-model`` fails on 10 of 2,244 figures
-  (section 9.3), no rebuild from a second clean run has been compared with the committed copies,
-  and the release run (``--release``, which plants the ``[[fault]]`` entries of the project's own
-  checks) has not been run. r19 has had no whole sign-off run; the sign-off figures of this
-  document are r18's.
+- The release build. r20's make of the final database was stopped once, as its ECO stage began,
+  and started again on a commit whose only stage change was that stage's script; every other stage
+  came from the first make. No second clean build has been compared with r20's views.
+- Lock. The release run ran in a clone outside the project's workspace, where the locked limits
+  cannot be reached, so its lock check had nothing to compare (N/A). The lock check run in the
+  workspace on the same commit is reported in the README.
 - Bench. The bench has twelve runs, the most that sign-off takes, so a new check must join an
   existing run. Its scan-mode pause raises ``scan_mode`` inside a packet, which the interface does
   not promise in operation, and the late-ENABLE check leans on the power levels of the ``single``

@@ -124,4 +124,7 @@ utilization was measured on a repeat of r01 with the same RTL and flow.
    r18   acquire +9.0       +24.7     +199.4     +4.3      53.0%        62.8%
    r18   track   +241.8     +24.7     +380.5     +4.3
    r18   shift   +241.8     +24.7     +604.4     +4.3
+   r20   acquire +33.5      +22.9     +197.1     +2.2      53.1%        62.8%
+   r20   track   +305.3     +22.9     +379.1     +2.2
+   r20   shift   +347.3     +22.6     +666.3     +2.2
    ===== ======= ========== ========= ========== ========= ============ ==============

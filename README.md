@@ -7,17 +7,17 @@ the channel and the symbol timing, and despreads the header and data into 8-bit 
 symbols on a valid/ready stream. It is one flat block, `icefall_sync`, in ASAP7 at a 1.0 GHz core
 clock (SS, 0.63 V, 100 C), with three modes: `acquire`, `track` and `shift`.
 
-![Final database of run r18 (flow/layout_picture.tcl)](runs/layout.png)
+![Final database of run r20 (flow/layout_picture.tcl)](runs/layout.png)
 
-The design is **signed off by the sign-off command** (SIGNOFF PASS in run r18, all three modes at
-SS, TT and FF), with one of the project's own checks unmet: the clock report reads 83.2 ps of
-`clk_core` skew at SS against 80 ps (see Status). The specification is [doc/plan.rst](doc/plan.rst),
-the ports and registers are in [doc/interface.rst](doc/interface.rst), the integration notes are
-[doc/integration.rst](doc/integration.rst) and the review table is
+**Release 1.0** is commit 445aef3: its release sign-off run, r20, ended `SIGNOFF PASS icefall_sync: 30 passed; not applicable: lock, frozen, antenna, levels` (all three
+modes at SS, TT and FF, with the project's `[[fault]]` entries planted), and the project's own
+checks on the same final database all pass (see Release 1.0 and Status). The specification is
+[doc/plan.rst](doc/plan.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst),
+the integration notes are [doc/integration.rst](doc/integration.rst) and the review table is
 [doc/design_review.rst](doc/design_review.rst).
 
-**RTL freeze** is declared at the RTL of commit 4e0b768. Since then one RTL change went in, with
-its reason: commit 2084874 makes the assertions of rtl/chip_buffer.sv hold once the reset has
+**RTL freeze** is declared at the RTL of commit 4e0b768. Since then two RTL changes went in, each
+with its reason: commit 2084874 makes the assertions of rtl/chip_buffer.sv hold once the reset has
 acted, after `write_in_time` fired at 1 ns, before the reset, in a run with random initial values.
 Commit 8f24eff does the same for the assertions of five more units, for the same reason.
 At freeze the 53% outline gives a die of 248.13 x 166.86 um (41,403 um2), which the
@@ -25,114 +25,126 @@ specification's locked limits hold as the most the block may take.
 
 ## Targets
 
-The figures below come from run r18 ([runs/r18_closure.rst](runs/r18_closure.rst)): one `make
-signoff THREADS=8 SIGNOFF_FLAGS=--record` from an empty build folder, whose stages are those of
-commit 2084874 (equal in every stage input to the commits up to this README's). The sign-off run
-read the configuration of commit 74296da. runs/signoff.csv is its record. The hand-off views in
-handoff/ come from the same final database.
+The figures below come from run r20 ([runs/r20_release.rst](runs/r20_release.rst)): the release
+sign-off run on commit 445aef3 and the project's own checks on the same final database, built from
+a clean checkout on an empty build folder (see Release 1.0). runs/signoff.csv is the sign-off
+record; its setup and hold slack are r20's and its other figures r18's. The hand-off views in
+handoff/ come from r20's final database.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup, acquire | 0 ps at sign-off | +9.0 ps at SS, +138.8 at TT, +199.4 at FF | r18 sign-off |
-| Setup, track | 0 ps | +241.8 ps at SS, +367.5 at TT, +380.5 at FF | r18 sign-off |
-| Setup, shift | 0 ps | +241.8 ps at SS, +474.2 at TT, +604.4 at FF | r18 sign-off |
-| Hold | 0 ps at SS and FF | +24.7 ps at SS, +14.1 at TT, +4.3 at FF, the same in every mode | r18 sign-off |
-| Insertion delay | 350 ps; 420 ps for `clk_core` leaves (through the core clock's mux, in every mode) | `clk_core` max 358.5 ps in acquire, 381.6 ps in track, 356.6 ps in shift at SS (extracted); every other clock under 142 ps | r18 own check |
-| Skew per domain, rate modes | 80 ps | `clk_core` **83.2 ps at SS (miss)**, 67.4 ps at FF; one leaf, 60.9 ps without it (see Status) | r18 own check |
-| Clock-pin slew | 60 ps at TT (kit limit) | 42.2 ps at `scan_lockup_7_3/CLK` | r18 sign-off |
-| SLVT share | at most 32% of cells | 3.3% (4,562 of 137,516 cells) | r18 final |
-| Utilization at floorplan | 53% | 53.0% (62.8% final) | r18 |
-| Outline | 3:2, die at most 41,403 um2 | core 243.81 x 162.54 um, die 248.13 x 166.86 um (41,403 um2) | r18 sign-off |
-| Placed cells | about 50,000 (the requirements' estimate) | 137,516 final (fill and taps aside), 122,098 synthesized; the estimate is corrected in the specification (Size): every unit takes four chips a cycle, so its arithmetic is built four times, and the kit's flops and small cells add the rest | r18 sign-off |
+| Setup, acquire | 0 ps at sign-off | +33.5 ps at SS, +151.6 at TT, +197.1 at FF | r20 sign-off |
+| Setup, track | 0 ps | +305.3 ps at SS, +354.5 at TT, +379.1 at FF | r20 sign-off |
+| Setup, shift | 0 ps | +347.3 ps at SS, +551.3 at TT, +666.3 at FF | r20 sign-off |
+| Hold | 0 ps at SS and FF | +22.9 ps at SS (+22.6 in shift), +12.3 at TT, +2.2 at FF in every mode | r20 sign-off |
+| Insertion delay | 350 ps; 420 ps for `clk_core` leaves (through the core clock's mux, in every mode) | `clk_core` max 357.4 ps in acquire, 380.5 ps in track, 356.5 ps in shift at SS (extracted); every other clock under 146 ps | r20 own check |
+| Skew per domain, rate modes | 80 ps | `clk_core` 53.6 ps at SS, 45.2 ps at FF; every other clock at most 60.1 ps (`clk_adc`) | r20 own check |
+| Clock-pin slew | 60 ps at TT (kit limit) | 50.2 ps at `scan_lockup_7_3/CLK`, 0 of 19,847 clock pins over | r20 sign-off |
+| SLVT share | at most 32% of cells | 3.4% (4,644 of 138,036 cells) | r20 final |
+| Utilization at floorplan | 53% | 53.1% (62.8% final) | r20 |
+| Outline | 3:2, die at most 41,403 um2 | core 243.81 x 162.54 um, die 248.13 x 166.86 um (41,403 um2) | r20 sign-off |
+| Placed cells | about 50,000 (the requirements' estimate) | 138,036 final (fill and taps aside), 122,706 synthesized; the estimate is corrected in the specification (Size): every unit takes four chips a cycle, so its arithmetic is built four times, and the kit's flops and small cells add the rest | r20 sign-off |
 | `CHEST_TAPS` | 48 to 80, nearest 50,000 cells | 48 | r01, r02 |
-| Track cycles per 1,000 groups | at most 1,000 | 1,000 | r18 sign-off (bench `test=workload`) |
-| FIFO overflows | 0 | 0 | r18 sign-off (bench `test=workload`) |
-| Rate switch | within 16 `clk_fast` cycles | longest `sym_clk` interval 8 ns to track, 4 ns back (clock stopped 7.5 and 3.5 ns); passes on RTL (bench `test=rate_switch`) and in gate-level simulation of the synthesized and the final netlist | bench (r11), r18 sign-off `gatesim` |
-| Mutants caught | 85% of 30, 70% of 20 in control | 93% and 100% (survivors 24 and 26; the clock gate check catches both) | r18 sign-off |
-| Coverage, lines and branches | 90% | 99.5% and 99.1% | r18 sign-off |
-| Global-route overflow | none | none | r18 |
-| Detailed-route violations | none | none (route and ECO); sign-off's routing check finds no open in 137,233 signal nets, no short and no rule break | r18 |
-| DRC (kit deck) | none | none (the SRAMs are empty cells for assembly) | r18 sign-off |
-| Static IR drop | 3% per rail | 2.25% on VDD (15.7 mV), 1.83% on VSS | r18 sign-off |
-| Power | - | 91.4 mW at TT on the workload (46.2 mW the SRAMs' assumed power) | r18 sign-off |
-| Routing layers | signals M2 to M7, power M8 and M9 | no net above M7 | r18 sign-off |
+| Track cycles per 1,000 groups | at most 1,000 | 1,000 | r20 sign-off (bench `test=workload`) |
+| FIFO overflows | 0 | 0 | r20 sign-off (bench `test=workload`) |
+| Rate switch | within 16 `clk_fast` cycles | longest `sym_clk` interval 8 ns to track, 4 ns back (clock stopped 7.5 and 3.5 ns); passes on RTL (bench `test=rate_switch`) and in gate-level simulation of the synthesized and the final netlist | bench (r11), r20 sign-off `gatesim` |
+| Mutants caught | 85% of 30, 70% of 20 in control | 93% and 100% (survivors 24 and 26; the clock gate check catches both) | r20 sign-off |
+| Coverage, lines and branches | 90% | 99.5% and 99.1% | r20 sign-off |
+| Global-route overflow | none | none | r20 |
+| Detailed-route violations | none | 0 (route and ECO) | r20 sign-off |
+| DRC (kit deck) | none | 0 (the SRAMs are empty cells for assembly) | r20 sign-off |
+| Static IR drop | 3% per rail | 1.56% (10.9 mV), the worst rail (static, over the M9 pins) | r20 sign-off |
+| Power | - | 91.0 mW at TT on the workload (46.2 mW the SRAMs' assumed power) | r20 sign-off |
+| Routing layers | signals M2 to M7, power M8 and M9 | no net above M7 | r20 sign-off |
+| Model check | each port within 5 ps of flat timing | 2,244 figures in 6 of 6 mode and corner runs, largest +2.65 ps | r20 own check |
 
 `icefall_sync` is the only level, so its timing is flat.
+
+## Release 1.0
+
+Release 1.0 is commit 445aef3. On it, run r20's release sign-off (`signoff run
+signoff/icefall_sync.toml -D build=build/flow --release --out build/signoff/icefall_sync -j 8`)
+ended SIGNOFF PASS icefall_sync: 30 passed; not applicable: lock, frozen, antenna, levels. The build it judged came from a clean checkout on an empty build folder:
+
+1. `make build/flow/final.gds build/flow/synth.v THREADS=8` on a fresh clone of commit e7f0a7e
+   whose `build` was a link to an empty folder. It was stopped as its ECO stage began and started
+   again on commit 44e44c7, whose only stage change is the ECO stage's port buffer (commit
+   81934af); the second make took every earlier stage as built. The GDS was written at 18:46.
+2. `make -j6 handoff THREADS=2` (6 min 9 s, every view check passed) and `make handoff-views`,
+   committed as 2b43c1a.
+3. `make signoff THREADS=8 SIGNOFF_FLAGS='--release --record'` on 2b43c1a: the sign-off command
+   refused the two flags together (SIGNOFF ERROR: a release compares its figures with the record,
+   which must be written in a run of its own), and the project's own checks that the same make
+   ran afterwards all passed (below). `signoff run ... --only slack --record` then renewed the
+   record's setup and hold slack from r20 (commit 445aef3; the record's other figures are r18's),
+   and the release run above followed on 445aef3.
+
+The record of the run is [runs/r20_release.rst](runs/r20_release.rst). The hand-off views in
+handoff/ are r20's, and the release run's `rebuilt` check holds them equal to the build. What
+stays open is listed under Status.
 
 ## Status
 
 Closed work: the specification, interface, integration notes and review table, the bit-exact
 reference model with its generated cases, the full RTL, the self-checking testbench (twelve runs),
-the constraints for the three modes, and the flow in make stages from synthesis through scan,
+the constraints for the three modes, the flow in make stages from synthesis through scan,
 placement, the designed clock tree with both clock port buffers, repair rounds, global and
-detailed routing, the ECO stage, fill, the final database and the GDS.
+detailed routing, the ECO stage, fill, the final database and the GDS, and the hand-off views with
+their checks and the model check.
 
-Run r18 took one `make signoff` from an empty build folder to the GDS, the whole sign-off run and
-the project's own checks, in 3 h 36 min. Its sign-off run ended `SIGNOFF PASS icefall_sync: 28
-passed`, with frozen, antenna, rebuilt, levels, faults and record not applicable. Closed by r18 and
-the commits ahead of it:
+Closed by r20 and the commits ahead of it:
 
-- The drc item listed with a 'tool:' reason. Its 8 M4.S.2 markers lay between the SRAM abstracts'
-  pins and supply stripes, because the stream wrote the abstracts' LEF shapes into the GDS as
-  layout. The GDS now leaves each SRAM an empty cell of its name for chip assembly, as the kit's
-  own stream does, and drc passes 3 of 3 and lvs 7 of 7. The row and its stand-in
-  (scripts/sram_pin_gaps.py) are retired, since they judged shapes that are no longer drawn.
-  Spacing to the SRAM pins stays checked by the router and by sign-off's routing check.
-- Pins on their tracks from the floorplan; the floorplan check fails on a pin off its track and is
-  seen to fail on a bad input (`rst_n` moved 12 nm). The post-route pin stage is gone.
-- The `scan_clk` port buffer is made in the tree stage. Shift's `clk_core` reaches 356.6 ps at SS.
-- The `write_in_time` assertion holds once the reset has acted (commit 2084874).
-- Mutants 24 and 26 (the acquire gate's enable with the core reset inverted, and its test enable
-  stuck at 1): the sign-off bench may not reach inside the design, and at the ports both behave as
-  the RTL does (every run log equal). `make check-clock-gates` checks every unit gate's enable, test
-  enable and gated clock against the power intent of the specification, through the bench with
-  `scan_en` pulses, and fails on both (`make check-clock-gates-bad`). They stay survivors of the
-  sign-off draw, which does not run this check.
-- The size: the specification gives the measured size by unit and the cause of the difference
-  from the estimate, and the `placed_cells` row is removed. signoff/pending is empty.
-- The project's checks on r18's final database: floorplan and scan 1,114 checks, SLVT 3.3%,
-  four-state reset 36 of 36, scan shift through the eight chains 8 of 8, and
-  the clock report within its targets on every line but the skew below.
-- `[[fault]]` entries for the project's own checks (floorplan settings, clock insertion, SLVT
-  share, four-state reset, scan shift, clock gates, and the model check with a shifted arc), each but the last seen failing on its bad input outside
-  the release run. They run only with `--release`, which has not been run.
+- Clock skew. r18 read 83.2 ps of `clk_core` skew at SS and r19 86.6 ps, against 80. In r19 the
+  lockup latch `scan_lockup_7_0`, which opens on the falling edge, stayed on its leaf net, where the
+  fall comes 45 ps after the rise at SS, because the placement stage's repair had resized it to
+  `DLLx2_ASAP7_75t_R` and the tree stage knew lockup latches by their stitched master. The tree
+  stage now knows them by name and kind (commit e7f0a7e) and lifts it like the others: r20 reads
+  53.6 ps at SS and 45.2 ps at FF.
+- Model check. The models had lost the cells' conditional arcs: the SDF that carries the derates
+  into the writer's session held one entry for each condition, and the timer read back only the
+  unconditional one, the slowest, onto every arc (hold at `psel` 11.4 ps optimistic in r19). The
+  script now writes each pin pair as one entry with the earliest and the latest of its arcs and
+  leaves the timing checks to the library (commit 81934af). `scan_en`'s port net reached two
+  fanout buffers with 13.5 fF of wire, which a model lumps into the pin (8 to 9 ps in shift at SS);
+  the ECO stage now puts a buffer beside such a pin. On r20's models `make check-model` passes in
+  every mode at both corners: 2,244 figures, none beyond 5 ps, the largest +2.65 ps. `make
+  check-model-bad` (adc_valid's setup arc 20 ps later) was seen refused on r19's rebuilt model.
+- Hand-off and release 1.0 (the issue's steps): `make handoff` built every view from the clean
+  build, the committed views equal the built ones under sign-off's `rebuilt` check (10 of 10), the
+  integration notes carry r20's clock, model and timing figures, and the release run's verdict and
+  figures are above.
+- The project's own checks on r20's final database: floorplan and scan 1,114 checks (and the pin
+  bad input refused), the clock report within its targets on every line, SLVT 3.4%, four-state
+  reset 36 of 36, scan shift through the eight chains 8 of 8, the model check 6 of 6.
+- Lock: `signoff run signoff/icefall_sync.toml --only lock` in the workspace on commit 445aef3,
+  2 of 2. CI: `.ci/run` on a clean clone of 2b43c1a with an empty HOME, 9 min 15 s, no failed
+  target (the commits after it change the record, the run records and the docs).
 
 Open:
 
-- Run r19 (this session, not yet a whole sign-off run): `make build/flow/final.gds` from an empty
-  build folder on the stages of commit f3cda06, 09:28 to about 12:40, then `make handoff`. ECO
-  stage: setup +32.9 ps at SS in acquire, hold +3.8 ps at FF, no slew or capacitance miss. A
-  partial sign-off run of r19 (slack and clocks only) passed both: 66 of 66 and 36 of 36 items,
-  setup slack +32.9 ps, hold slack +3.8 ps. No other check has run on r19, so every figure in
-  Targets and the verdict above stay r18's. `.ci/run` on a clean clone of 259ba1b with an empty
-  HOME ran in 8 min 58 s with no failed target.
-- Clock report: `clk_core` skew at SS 86.6 ps in acquire and 86.5 ps in track against 80 (r19;
-  r18 83.2). Commit f3cda06 hands ungated leaves of small taps to a larger tap, which removed r18's
-  early lone leaf, but in r19 the late end sets the skew: the latest leaf is
-  `scan_lockup_7_0/CLK` at 392.4 ps (acquire, SS). Its cause has not been traced.
-- Hand-off and release 1.0. The Liberty models now carry the block's derates (the delays are
-  written as SDF, scaled by the mode's derates and read back before `write_timing_model`), each
-  input is timed at the slew its specified driving cell gives, and each clock-to-output arc has an
-  earliest-path twin, so hold at an output is timed from the block's earliest path. The committed
-  views in handoff/ are r19's (commit 259ba1b). `make check-model` on r19's models still fails:
-  10 of 2,244 port figures differ from flat timing by more than 5 ps (r18's models with the former
-  writer: 2,044). They are `psel` hold, +11.4 ps at SS and +5.9 ps at FF in every mode, and
-  `scan_en` in shift, setup -8.1 and hold +9.9 ps at SS, -5.7 and +5.9 ps at FF; their cause has
-  not been found. Every other figure is within 5 ps. The release run (`--release`, with the
-  project's faults, now including the model check's shifted arc) has not been run, and no rebuild
-  of the committed views from a second clean run has been compared with them.
-- Closed this session: with random initial values the assertions of chan_est, derotator,
-  despreader, slide_sum and sym_out hold once the reset has acted (commit 8f24eff); a scratch
-  Verilator run of the bench (`+verilator+rand+reset+2`, `--x-initial unique`, test `workload`)
-  passes 13 of 13 seeds, where `a_offset_known` and `rotate_latency` had fired at 1 ns.
+- The release build was one clean build with one stop: r20's make was stopped as its ECO stage
+  began and started again on a commit whose only stage change was that stage's script, so every
+  earlier stage came from the first make. No second clean build has been compared with r20's
+  views.
+- The release run ran in a clone outside the workspace, so its lock check had nothing to compare
+  (N/A); the lock check in the workspace passed, as above.
+- runs/signoff.csv holds r20's setup and hold slack and r18's other figures: the sign-off command
+  writes a record only in a run of its own (it refused `--release` with `--record`), and that run
+  was `--only slack`.
+- The integration notes' pin positions, supply straps, IR drop, power, stream slack, exception
+  and crossing counts and SRAM placement name r18 and were not measured again on r20 (same
+  floorplan script and constraints).
 - The bench has twelve runs, the most that sign-off takes, so a new check must join an existing
   run. The scan-mode pause raises `scan_mode` inside a packet, which the interface does not
   promise in operation, and the late-ENABLE check leans on the power levels of the `single` case.
-- The clock gate check reads the core reset, the sequencer state and `boundary_valid` from the
-  design, so a fault there moves the rule and the gate together. It runs the kit's Verilog cell
-  models with no delay.
-- `make ci` runs an RTL half and a layout half side by side and leaves out detailed placement
-  (a clean clone of commit 552e24b ran `.ci/run` with an empty HOME in 9 min 31 s).
+- Mutants 24 and 26 (the acquire gate's enable with the core reset inverted, and its test enable
+  stuck at 1) survive the sign-off draw: the sign-off bench may not reach inside the design, and at
+  the ports both behave as the RTL does. `make check-clock-gates` fails on both
+  (`make check-clock-gates-bad`), but the draw does not run it. The clock gate check reads the core
+  reset, the sequencer state and `boundary_valid` from the design, so a fault there moves the rule
+  and the gate together, and it runs the kit's Verilog cell models with no delay.
+- `make ci` runs an RTL half and a layout half side by side and leaves out detailed placement and
+  the later stages, which only `make signoff` covers.
 
 ## Use
 
@@ -164,7 +176,9 @@ extracted routed database in rounds of one mode and corner each (`flow/eco_setti
 second SS setup round that reads the first round's new wires. `FINISH_IN=9_route.odb` finishes
 without the ECO stage, and `ECO_RULES_ONLY=1` stops the ECO stage after its rule step. `make
 signoff SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, which the sign-off command writes from a
-whole run and its `record` check compares with later runs. `make reports` times the placed
+whole run and its `record` check compares with later runs. A release run (`signoff run signoff/icefall_sync.toml -D
+build=build/flow --release`) compares its figures with that record, so the record is written in a
+run of its own: the command refuses `--release` with `--record`. `make reports` times the placed
 database in every mode at both corners, and `make clock-report` reports insertion delay and skew
 per clock, mode and corner.
 
