@@ -579,3 +579,41 @@ check-model-bad:
 	shifted=$$(awk '$$1 == "input" && $$2 == "adc_valid" && $$NF == "MISS" {print $$4}' $(MODEL_BAD)/shifted/acquire_ss/report.txt); \
 	echo "adc_valid setup slack: real model $$real ps, shifted model $$shifted ps"; \
 	awk -v real="$$real" -v shifted="$$shifted" 'BEGIN { exit !(real != "" && shifted != "" && real - shifted > 19.9 && real - shifted < 20.1) }'
+
+# =============================================================================
+# Release 1.1: false-detection counter as an ECO on release 1.0's database
+# =============================================================================
+
+# Release 1.0's RTL, bench and cases stay as they are. The ECO's changes are
+# patches that make applies to a copy in ECO_SRC, and the copy is the ECO
+# configuration's design (ECO_BUILD/design.json).
+ECO_NAME    := icefall_sync_eco1
+ECO_BUILD   ?= build/eco1
+ECO_SRC     := $(ECO_BUILD)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_COPIED  := $(RTL_FILES) $(wildcard rtl/models/*) $(wildcard tb/*) $(wildcard tests/cases/*) design.json
+
+ECO_SRC_KEY   := $(call content_key,eco1_src,$(ECO_PATCHES) $(ECO_COPIED),$(ECO_PATCHES))
+ECO_SYNTH_KEY := $(call content_key,eco1_synth,$(LIB_KEY) $(ECO_SRC_KEY) flow/synth.tcl,$(ABC_DELAY_PS))
+
+.PHONY: eco1-src eco1-synth
+
+eco1-src: $(ECO_BUILD)/design.json
+
+$(ECO_BUILD)/design.json: $(ECO_SRC_KEY)
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)/rtl
+	cp -r rtl tb tests $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do \
+	  patch -s -p1 -d $(ECO_SRC) --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	sed -E 's#"(rtl|tb|tests)/#"$(ECO_SRC)/\1/#' design.json > $@
+
+# The patched RTL synthesized as 1.0's was: the equivalence reference of the
+# ECO (files.synth of its configuration)
+eco1-synth: $(ECO_BUILD)/synth.v
+
+$(ECO_BUILD)/synth.v: $(ECO_SYNTH_KEY) $(ECO_BUILD)/design.json | $(LIB_DIR)/done
+	mkdir -p $(ECO_BUILD)/logs
+	RTL_FILES="$(sort $(wildcard $(ECO_SRC)/rtl/*.sv))" OUT_DIR=$(ECO_BUILD) \
+	  yosys -q -l $(ECO_BUILD)/logs/1_synth.log -c flow/synth.tcl

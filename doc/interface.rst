@@ -143,7 +143,8 @@ core is in reset, completes with ``pslverr`` high, writes nothing and reads 0.
    ======= ========= ==== ============ ===============================================================
    Address Name      Type Reset        Fields
    ======= ========= ==== ============ ===============================================================
-   0x000   ID        RO   0x1CEF0001   block identity, answered even while the core is in reset
+   0x000   ID        RO   0x1CEF0002   block identity, answered even while the core is in reset;
+                                       the low half is the revision (0x1CEF0001 in revision 1)
    0x004   CTRL      RW   0            bit 0 ENABLE; bit 1 ABORT (write 1 ends the packet, reads 0)
    0x008   STATUS    RO   0            bits 2:0 state (section 3.14 of the specification);
                                        bit 3 track rate requested
@@ -156,7 +157,19 @@ core is in reset, completes with ``pslverr`` high, writes nothing and reads 0.
    0x024   ENDRPT    RO   0            last status report
    0x028   OVF       RW   0            bits 15:0 dropped groups, saturating; a write clears it
    0x02C   PACKETS   RO   0            bits 15:0 packets synchronized, wrapping
+   0x030   FALSEDET  RW   0            bits 15:0 timeout restarts, saturating at 65,535; a write
+                                       loads the count (0 clears it). From revision 2
    ======= ========= ==== ============ ===============================================================
+
+The block's revision is the low half of ``ID``. Revision 1 (release 1.0) reads ``ID`` as 0x1CEF0001
+and has no ``FALSEDET``, so an access to 0x030 completes with ``pslverr`` there. Revision 2
+(release 1.1) reads ``ID`` as 0x1CEF0002, and the table above holds for it.
+
+``FALSEDET`` counts the sequencer's timeout restarts, so firmware can set ``THRESH`` from the rate
+of false detections. A timeout restart is counted in a core cycle in which the sequencer is in
+ACQUIRE, ``ENABLE`` reads high, no FIFO reset is asserted, no frame boundary is found, and the
+search is armed and its flip search ends without a boundary (``detect_timeout``). Exactly these
+cycles restart acquisition for a timeout. The count saturates at 65,535, and a core reset clears it.
 
 5.1 Requests that meet
 ----------------------
@@ -171,6 +184,13 @@ core is in reset, completes with ``pslverr`` high, writes nothing and reads 0.
   IDLE.
 - Configuration registers (``THRESH``, ``AGC``, ``TIMING``, ``SYMLIMIT``, ``LOOP``) may be written at
   any time. A write takes effect from the next group the unit processes.
+- A write of ``FALSEDET`` in the core cycle of a timeout restart loads the written value plus one,
+  saturating at 65,535, so the restart is still counted. A write of 0xFFFF then leaves 65,535.
+- A write of ``CTRL`` with ``ENABLE`` low takes effect in the next core cycle. A timeout in that
+  cycle or later finds ``ENABLE`` low, the sequencer goes to IDLE, and the timeout is not counted.
+  A timeout in the write's own cycle restarts acquisition and is counted.
+- A timeout in a cycle with a FIFO reset (``adc_rst_n`` asserted, seen in the core) restarts
+  acquisition for the FIFO reset and is not counted.
 
 6. Resets
 =========
