@@ -190,7 +190,7 @@ ci:
 	$(MAKE) --no-print-directory -j2 ci-rtl ci-layout
 
 ci-rtl:
-	$(MAKE) --no-print-directory model-test function check-coverage check-clock-gates check-clock-gates-bad \
+	$(MAKE) --no-print-directory model-test function eco1-function check-coverage check-clock-gates check-clock-gates-bad \
 	  THREADS=$(CI_RTL_THREADS)
 
 ci-layout:
@@ -596,7 +596,11 @@ ECO_COPIED  := $(RTL_FILES) $(wildcard rtl/models/*) $(wildcard tb/*) $(wildcard
 ECO_SRC_KEY   := $(call content_key,eco1_src,$(ECO_PATCHES) $(ECO_COPIED),$(ECO_PATCHES))
 ECO_SYNTH_KEY := $(call content_key,eco1_synth,$(LIB_KEY) $(ECO_SRC_KEY) flow/synth.tcl,$(ABC_DELAY_PS))
 
-.PHONY: eco1-src eco1-synth
+.PHONY: eco1-src eco1-synth eco1-function
+
+# The lock, the patched copy's RTL and its bench, for CI
+eco1-function: $(ECO_BUILD)/design.json
+	signoff run signoff/$(ECO_NAME).toml --only lock,design,bench --out build/signoff/eco1_function -j $(THREADS)
 
 eco1-src: $(ECO_BUILD)/design.json
 
@@ -617,3 +621,40 @@ $(ECO_BUILD)/synth.v: $(ECO_SYNTH_KEY) $(ECO_BUILD)/design.json | $(LIB_DIR)/don
 	mkdir -p $(ECO_BUILD)/logs
 	RTL_FILES="$(sort $(wildcard $(ECO_SRC)/rtl/*.sv))" OUT_DIR=$(ECO_BUILD) \
 	  yosys -q -l $(ECO_BUILD)/logs/1_synth.log -c flow/synth.tcl
+
+# The counter's cells, copied from the resynthesized netlist
+ECO_CONE      := $(ECO_BUILD)/patch_cone.json
+ECO_REGISTERS := u_apb_regs\.falsedet_count\[\d+\]
+
+$(ECO_CONE): $(ECO_BUILD)/synth.v flow/eco1/patch_cone.py
+	python3 flow/eco1/patch_cone.py $(ECO_BUILD)/synth.v --lib-dir $(LIB_DIR) --registers '$(ECO_REGISTERS)' --out $@
+
+# The ECO on release 1.0's routed database (build/flow/10_eco.odb, before
+# fill): the edit session and its repair rounds write ECO_BUILD/10_eco.odb,
+# which release 1.0's finish and stream steps take to final.odb and final.gds
+ECO1_KEY        := $(call content_key,eco1,$(ECO_KEY) $(ECO_SYNTH_KEY) flow/eco1/eco.tcl flow/eco1/settings.tcl \
+                   flow/eco1/patch_cone.py $(SETTINGS) flow/route_settings.tcl flow/eco_settings.tcl,$(ECO_REGISTERS))
+ECO1_FINISH_KEY := $(call content_key,eco1_finish,$(ECO1_KEY) flow/finish.tcl,)
+ECO1_GDS_KEY    := $(call content_key,eco1_gds,$(ECO1_FINISH_KEY) flow/stream_gds.py,)
+
+.PHONY: eco1 eco1-finish eco1-gds
+
+eco1: $(ECO_BUILD)/10_eco.odb
+
+$(ECO_BUILD)/10_eco.odb: $(ECO1_KEY) $(ECO_CONE) | $(BUILD)/10_eco.odb
+	mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
+	BUILD=$(ECO_BUILD) ECO1_START=$(BUILD)/10_eco.odb ECO1_BASE_BUILD=$(BUILD) \
+	  $(OPENROAD) -log $(ECO_BUILD)/logs/eco1.log flow/eco1/eco.tcl
+	grep -h -E '^SUMMARY|^ECO1' $(ECO_BUILD)/logs/1_edit_*.log $(ECO_BUILD)/logs/2_repair_*.log | tail -30
+
+eco1-finish: $(ECO_BUILD)/final.odb
+
+$(ECO_BUILD)/final.odb: $(ECO1_FINISH_KEY) | $(ECO_BUILD)/10_eco.odb
+	BUILD=$(ECO_BUILD) FINISH_IN=10_eco.odb $(OPENROAD) -log $(ECO_BUILD)/logs/11_finish.log flow/finish.tcl
+
+eco1-gds: $(ECO_BUILD)/final.gds
+
+$(ECO_BUILD)/final.gds: $(ECO1_GDS_KEY) | $(ECO_BUILD)/final.odb
+	$(PYTHON_EXE) flow/stream_gds.py $(ECO_BUILD)/final.def $(ECO_BUILD)/final.gds $(TOP) $(PLATFORM_DIR) $(MACROS) \
+	  > $(ECO_BUILD)/logs/12_gds.log 2>&1 || (cat $(ECO_BUILD)/logs/12_gds.log; exit 1)
+	tail -1 $(ECO_BUILD)/logs/12_gds.log

@@ -438,8 +438,9 @@ def by_packet(value, index):
     return value
 
 
-def run(group_re, group_im, symbols, config=None, restart=0):
-    """Packets found in a stream of valid groups.
+def run_with_timeouts(group_re, group_im, symbols, config=None, restart=0):
+    """Packets found in a stream of valid groups, and the detection of each
+    timeout restart on the way (the restarts that FALSEDET counts).
 
     symbols is the number of soft symbols taken from each packet, either one
     number or a list by packet; the packet ends after them. config is one
@@ -448,16 +449,23 @@ def run(group_re, group_im, symbols, config=None, restart=0):
     config = config or Config()
     front = group_re if isinstance(group_re, FrontEnd) else FrontEnd(group_re, group_im)
     packets = []
+    timeouts = []
     while True:
         packet_config = by_packet(config, len(packets))
         detection = Acquisition(front, restart, packet_config).detect()
         if detection is None:
             break
         if detection.timeout >= 0:
+            timeouts.append(detection)
             restart = detection.timeout + TIMEOUT_RESTART
             continue
         count = by_packet(symbols, len(packets))
         packet = synchronize(front, detection, count, packet_config)
         packets.append(packet)
         restart = packet.last_group + RESUME_MARGIN
-    return packets
+    return packets, timeouts
+
+
+def run(group_re, group_im, symbols, config=None, restart=0):
+    """Packets found in a stream of valid groups, as run_with_timeouts()."""
+    return run_with_timeouts(group_re, group_im, symbols, config, restart)[0]

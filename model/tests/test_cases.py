@@ -9,7 +9,7 @@ import pytest
 
 import make_cases
 from icefall import core
-from icefall.stimulus import read_adc, read_expected
+from icefall.stimulus import build_stream, line_map, read_adc, read_expected
 
 CASES = sorted(make_cases.CASES)
 
@@ -73,6 +73,31 @@ def test_precursor_offset(cases_dir):
     expected = read_expected(os.path.join(cases_dir, "precursor.exp.hex"))
     assert [record["offset"] for record in expected] == [-11, 5, -4, -7, 10, -11, 13, 15, 25]
     assert [record["timing"] for record in expected] == [8, 1, 2, 4, 6, 8, 11, 13, 16]
+
+
+def test_timeout_restarts():
+    """No case times out as played whole. The cfo splice times out once, 56
+    repetitions after the first pass, and packet 0 is then found as without it."""
+    for name, case in make_cases.CASES.items():
+        stream = build_stream(case["packets"], case["tail"], case["seed"])
+        lines = line_map(len(stream.group_re), make_cases.idle_groups(case, stream))
+        counts = [placed.spec.symbols for placed in stream.packets]
+        configs = make_cases.packet_configs(case)
+        plain, timeouts = core.run_with_timeouts(stream.group_re, stream.group_im,
+                                                 counts, configs)
+        assert timeouts == []
+        repetitions = make_cases.STF_SPLICE.get(name, 0)
+        if not repetitions:
+            continue
+        group_re, group_im, played = make_cases.played_stream(stream, lines, repetitions,
+                                                              int(lines[-1]))
+        packets, timeouts = core.run_with_timeouts(group_re, group_im, counts, configs)
+        assert len(timeouts) == 1
+        assert timeouts[0].timeout - timeouts[0].first_pass in range(core.TIMEOUT_SUMS,
+                                                                     core.TIMEOUT_SUMS + 32)
+        assert timeouts[0].timeout < packets[0].boundary // 4
+        assert [packet.report for packet in packets] == [packet.report for packet in plain]
+        assert [packet.soft for packet in packets] == [packet.soft for packet in plain]
 
 
 def window_margins(energy, width):
