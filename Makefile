@@ -436,6 +436,8 @@ HANDOFF_SDC      := $(foreach mode,$(MODES),$(HANDOFF)/$(TOP)_$(mode).sdc)
 HANDOFF_ARRIVALS := $(foreach case,$(HANDOFF_CASES),$(HANDOFF_REPORTS)/arrivals_$(case).txt)
 HANDOFF_TIMING   := $(foreach case,$(HANDOFF_CASES),$(HANDOFF_REPORTS)/port_timing_$(case)_handoff.txt)
 HANDOFF_VIEWS    := $(HANDOFF_LEF) $(HANDOFF_MODELS) $(HANDOFF_SDC)
+# The sign-off modes of every release, with their constraint files
+MODES_CONFIG     := signoff/icefall_sync_common.toml
 
 HANDOFF_GDS_ARGS = --gds $(BUILD)/final.gds --def $(BUILD)/final.def --lef-dir $(PLATFORM_DIR)/lef --top $(TOP)
 HANDOFF_LEF_ARGS = --netlist $(BUILD)/final.v --settings flow/settings.tcl --top $(TOP)
@@ -485,8 +487,8 @@ $(HANDOFF_ARRIVALS): $(HANDOFF_REPORTS)/arrivals_%.txt: $(HANDOFF_SPEF) flow/han
 	  $(OPENROAD) -log $(BUILD)/logs/handoff_ports_$*_project.log flow/handoff/port_timing.tcl
 
 $(HANDOFF_SDC): $(HANDOFF)/$(TOP)_%.sdc: $(HANDOFF_REPORTS)/arrivals_%_ss.txt $(HANDOFF_REPORTS)/arrivals_%_ff.txt \
-                flow/handoff/write_sdc.py signoff/$(TOP).toml
-	python3 flow/handoff/write_sdc.py --mode $* --top $(TOP) --config signoff/$(TOP).toml --settings flow/settings.tcl \
+                flow/handoff/write_sdc.py $(MODES_CONFIG)
+	python3 flow/handoff/write_sdc.py --mode $* --top $(TOP) --config $(MODES_CONFIG) --settings flow/settings.tcl \
 	  --arrivals $(HANDOFF_REPORTS) --out $(HANDOFF)
 
 # Port slack with the hand-off SDC, for the comparison in check_sdc.py
@@ -594,7 +596,8 @@ ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_COPIED  := $(RTL_FILES) $(wildcard rtl/models/*) $(wildcard tb/*) $(wildcard tests/cases/*) design.json
 
 ECO_SRC_KEY   := $(call content_key,eco1_src,$(ECO_PATCHES) $(ECO_COPIED),$(ECO_PATCHES))
-ECO_SYNTH_KEY := $(call content_key,eco1_synth,$(LIB_KEY) $(ECO_SRC_KEY) flow/synth.tcl,$(ABC_DELAY_PS))
+ECO_RTL_PATCH := $(wildcard eco/*_rtl.patch)
+ECO_SYNTH_KEY := $(call content_key,eco1_synth,$(LIB_KEY) $(RTL_FILES) $(ECO_RTL_PATCH) flow/synth.tcl,$(ABC_DELAY_PS))
 
 .PHONY: eco1-src eco1-synth eco1-function
 
@@ -617,7 +620,7 @@ $(ECO_BUILD)/design.json: $(ECO_SRC_KEY)
 # ECO (files.synth of its configuration)
 eco1-synth: $(ECO_BUILD)/synth.v
 
-$(ECO_BUILD)/synth.v: $(ECO_SYNTH_KEY) $(ECO_BUILD)/design.json | $(LIB_DIR)/done
+$(ECO_BUILD)/synth.v: $(ECO_SYNTH_KEY) | $(ECO_BUILD)/design.json $(LIB_DIR)/done
 	mkdir -p $(ECO_BUILD)/logs
 	RTL_FILES="$(sort $(wildcard $(ECO_SRC)/rtl/*.sv))" OUT_DIR=$(ECO_BUILD) \
 	  yosys -q -l $(ECO_BUILD)/logs/1_synth.log -c flow/synth.tcl
@@ -658,3 +661,48 @@ $(ECO_BUILD)/final.gds: $(ECO1_GDS_KEY) | $(ECO_BUILD)/final.odb
 	$(PYTHON_EXE) flow/stream_gds.py $(ECO_BUILD)/final.def $(ECO_BUILD)/final.gds $(TOP) $(PLATFORM_DIR) $(MACROS) \
 	  > $(ECO_BUILD)/logs/12_gds.log 2>&1 || (cat $(ECO_BUILD)/logs/12_gds.log; exit 1)
 	tail -1 $(ECO_BUILD)/logs/12_gds.log
+
+# =============================================================================
+# Release 1.1: hand-off, own checks and sign-off
+# =============================================================================
+
+# Release 1.0's hand-off, model and clock rules, run on the ECO's database.
+# Its final database, GDS and netlist are made by the rules above and never
+# by the 1.0 stage rules, which -o keeps from running on ECO_BUILD.
+ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) LIB_DIR=$(LIB_DIR) HANDOFF_DIR=handoff/eco1 \
+  -o $(ECO_BUILD)/final.gds -o $(ECO_BUILD)/final.odb -o $(ECO_BUILD)/synth.v -o $(ECO_BUILD)/10_eco.odb
+
+.PHONY: eco1-handoff eco1-handoff-views eco1-own-checks eco1-signoff
+
+eco1-handoff: $(ECO_BUILD)/handoff/done
+
+$(ECO_BUILD)/handoff/done: $(ECO_BUILD)/final.gds
+	rm -rf $(ECO_BUILD)/handoff $(ECO_BUILD)/reports/handoff
+	$(ECO_MAKE) handoff
+	touch $@
+
+eco1-handoff-views: $(ECO_BUILD)/handoff/done
+	$(ECO_MAKE) handoff-views
+
+# The project's own checks on the ECO's final database: floorplan and scan
+# (the chain's new length), clock report, SLVT share, four-state reset, scan
+# shift through every chain and the hand-off models
+eco1-own-checks: $(ECO_BUILD)/handoff/done
+	status=0; \
+	python3 scripts/check_floorplan.py --odb $(ECO_BUILD)/final.odb --floorplan-odb $(BUILD)/2_floorplan.odb \
+	  --settings flow/settings.tcl --chains $(ECO_BUILD)/scan_chains.json || status=1; \
+	$(ECO_MAKE) clock-report CLOCK_ODB=$(ECO_BUILD)/final.odb CLOCK_SPEF=$(ECO_BUILD)/final.spef || status=1; \
+	python3 scripts/slvt_share.py $(ECO_BUILD)/final.v || status=1; \
+	scripts/reset_x.sh $(ECO_BUILD)/final.v build/checks/reset_x_eco1 || status=1; \
+	scripts/scan_shift.sh $(ECO_BUILD)/final.v build/checks/scan_shift_eco1 || status=1; \
+	$(ECO_MAKE) check-model || status=1; \
+	exit $$status
+
+# Release 1.0's database, then the ECO, its views, the sign-off command and
+# the own checks. Every check runs; the target fails at the end if any failed.
+eco1-signoff: $(ECO_BUILD)/final.gds $(ECO_BUILD)/synth.v
+	status=0; \
+	$(MAKE) --no-print-directory eco1-handoff || status=1; \
+	signoff run signoff/$(ECO_NAME).toml --out build/signoff/$(ECO_NAME) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory -k eco1-own-checks || status=1; \
+	exit $$status

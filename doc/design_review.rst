@@ -3,7 +3,8 @@ Icefall-SYNC Design Review
 ==========================================
 
 The plan was reviewed twice against the requirements, by reading it and working concrete cases
-through it. The first review gave R1 to R10, the second S1 to S5. Each finding below gives the
+through it. The first review gave R1 to R10, the second S1 to S5. The ECO of release 1.1
+(specification section 10) was reviewed in the same way and gave E1 to E5. Each finding below gives the
 failing case, its severity, the fix now in the specification, and the test or run that covers it.
 A cover marked "planned" names a check that does not run yet.
 
@@ -64,6 +65,22 @@ The findings are listed below with their severity and fix.
    S5   serious  The core clock budget left out 30 ps of its     ``scan_clk`` enters through a gated third input of
                  own cells: 150 + 140 + 140 = 430 ps against     the final OR; scan muxes only on the branches to
                  420.                                            the clock-control flops; budget redone (4.2).
+   E1   serious  The ECO's first repair round resizes and        Every 1.0 cell and net is fixed and dont_touch in
+                 removes buffers, and a resized 1.0 cell is      every ECO session, so repair sizes only new cells
+                 moved by legalization at 62.8% utilization, so  and buffers only new nets; each new cell reads a
+                 ``cells_moved`` exceeds 0 after a whole route.  1.0 net through one new buffer (section 10).
+   E2   serious  A configuration that includes 1.0's limits      The lock holds ``icefall_sync_eco1.limits.toml``
+                 file passes the lock check with one item, so    with the same limits, and the ECO configuration
+                 nothing holds the ECO to the limits.            includes it.
+   E3   serious  A timeout takes about 2,100 groups, so the      A write loads the count (0 clears it), so the
+                 bench reaches about 64 timeouts: count bits 7   bench presets values near 65,535 and across the
+                 to 15 and the saturation never toggle.          carries.
+   E4   serious  The ID constant is in ``reg_cdc`` on ``pclk``;  The two ID bits are an edit of their own in the
+                 an ECO of ``apb_regs`` alone leaves ID at       ECO, on ``reg_cdc``'s ``prdata`` registers.
+                 0x1CEF0001 and fails equivalence.
+   E5   minor    A timeout in the cycle of ``ENABLE`` low or a   The counted event is the sequencer's timeout
+                 FIFO reset counts 1 as "timeout while armed"    restart (``ENABLE`` high, no FIFO reset, no
+                 and 0 as "restarted acquisition".               boundary); the interface lists both meetings.
    ==== ======== =============================================== =================================================
 
 2. Coverage

@@ -38,3 +38,50 @@ max    = 0
 [[goal]]
 figure = "cells_removed"
 max    = 0
+
+# =============================================================================
+# Faults of the project's own checks
+# =============================================================================
+
+# The own checks of release 1.0 on the ECO's final database, each seen to
+# fail on a planted bad input in the release run
+
+[[fault]]
+name    = "floorplan_settings"
+patch   = "tests/faults/floorplan_utilization.patch"
+command = "python3 scripts/check_floorplan.py --odb build/eco1/final.odb --floorplan-odb build/flow/2_floorplan.odb --settings flow/settings.tcl --chains build/eco1/scan_chains.json"
+says    = "FLOORPLAN CHECK FAIL"
+needs   = ["build/eco1/final.odb", "build/flow/2_floorplan.odb", "build/eco1/scan_chains.json"]
+release = true
+
+[[fault]]
+name    = "clock_insertion"
+build   = "python3 tests/faults/heavy_clock_spef.py build/eco1/final.spef"
+command = "make --no-print-directory BUILD=build/eco1 LIB_DIR=build/flow/lib -o build/eco1/final.odb clock-report CLOCK_ODB=build/eco1/final.odb CLOCK_SPEF=build/eco1/final.spef THREADS=4"
+says    = "MISS"
+needs   = ["build/eco1/final.odb", "build/eco1/final.spef", "build/flow/lib/*"]
+release = true
+
+[[fault]]
+name    = "slvt_share"
+build   = "cp tests/cases/slvt_bad.v build/eco1/final.v"
+command = "python3 scripts/slvt_share.py build/eco1/final.v"
+says    = "SLVT share 66.7%"
+needs   = ["build/eco1/final.v"]
+release = true
+
+[[fault]]
+name    = "reset_x"
+build   = "cp tests/cases/reset_x_bad.sv build/eco1/final.v"
+command = "scripts/reset_x.sh build/eco1/final.v build/checks/reset_x_fault"
+says    = "unknown after reset"
+needs   = ["build/eco1/final.v"]
+release = true
+
+[[fault]]
+name    = "scan_shift"
+build   = "sed -i 's/[.]Y(scan_out\\[0\\]))/.Y())/' build/eco1/final.v"
+command = "scripts/scan_shift.sh build/eco1/final.v build/checks/scan_shift_fault"
+says    = "chain 0: pattern not returned"
+needs   = ["build/eco1/final.v"]
+release = true
