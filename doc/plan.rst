@@ -653,3 +653,59 @@ The review cases of the design review table map to these runs as that table stat
 through every chain, the four-state reset simulation and the SLVT share are the project's own
 scripts, run on netlists. A check of the clock-tree insertion delay and skew per clock and mode
 follows with the first tree.
+
+10. Revision 2: False-Detection Counter
+=======================================
+
+Revision 2 (release 1.1) adds the ``FALSEDET`` register and reads ``ID`` as 0x1CEF0002 (interface
+document, section 5). Firmware sets ``THRESH`` from the rate of false detections, and in revision 1
+a detection that finds no boundary leaves no trace. Revision 2 is made as an ECO on release 1.0's
+routed database, so release 1.0's RTL and scripts stay as they are and ``make`` still rebuilds its
+database. The RTL and bench changes are patches in ``eco/``, which ``make eco1-src`` applies to a
+copy in ``build/eco1/src``.
+
+10.1 Logic
+----------
+
+``sync_ctrl`` exports ``timeout_restart``, the condition of its own timeout branch: ACQUIRE,
+``ENABLE`` high, no FIFO reset, no boundary taken, and ``armed`` with ``detect_timeout``. A
+16-bit saturating counter in ``apb_regs`` counts it on ``clk_core``, so no new crossing is made.
+A write loads the written value, or the value plus one when a restart falls in the write's cycle.
+The count joins the read mux at 0x030, which no longer ends with an error. The ID constant lies in
+``reg_cdc`` on ``pclk``, beside the APB pins, so its two changed bits are an edit of their own.
+
+10.2 The ECO
+------------
+
+Release 1.0 has no spare cells, so the ECO uses every layer. ``flow/eco1/eco.tcl`` runs on release
+1.0's routed database before fill (``build/flow/10_eco.odb``) and finds every object by query:
+
+1. The counter's 16 registers and their logic cones are copied from the synthesized copy (``make
+   eco1-synth``, which is also the equivalence reference). A cone ends at 1.0 registers and ports,
+   which keep their names in the database. Each register becomes the scan twin of its master, as
+   the scan stage treats 1.0's registers.
+2. The 0x030 decode, the read data of ``rdata_hold[15:0]``, the error of ``error_hold`` and the two
+   ID bits of ``prdata[1:0]`` are edited at those registers' D pins. The old logic stays and feeds
+   the edit, which adds the count at 0x030 and removes the error there.
+3. Each 1.0 net that new logic reads gains one load only, a new buffer, and the new loads hang on
+   the buffer's net. Repair may then size and buffer these nets, while every 1.0 net stays as it was.
+4. New cells start at the mean position of their neighbours' pins, the counter's flops pulled
+   toward the centre of ``apb_regs``' flops, and are legalized into free sites with every 1.0 cell
+   locked. No 1.0 cell moves.
+5. Each new flop is clocked from the leaf net of the nearest ``apb_regs`` flop, so the counter's
+   flops share the leaves of the register file.
+6. The 16 flops are stitched, in order of position, between the two neighbouring flops of one
+   chain whose link lies nearest the new flops. Both neighbours are ``clk_core`` flops, so the
+   chain stays in one domain and needs no lockup latch. The chain grows by 16 flops and 16
+   inversions, which keeps its shift parity.
+7. Every net with a pin on a new cell is routed again by incremental global and detailed routing.
+   Repair rounds follow with 1.0's cells and nets dont_touch, so that repair sizes only new cells
+   and buffers only new nets. Release 1.0's fill, extraction and stream steps finish the database.
+
+The sign-off configuration ``signoff/icefall_sync_eco1.toml`` has release 1.0's limits, modes and
+constraints. Its ``[frozen]`` table starts from release 1.0's routed database and keeps ports, pins,
+pin order, outline and placement, and its goals hold ``cells_moved`` and ``cells_removed`` at 0.
+The netlist, logic and clock tree change by the new cells, and every layer changes. Fill is placed
+after the ECO, so it is not part of the start. The new paths need no new timing exception: the
+address and write data that reach the counter come from ``reg_cdc``'s hold registers, whose paths
+into the core are already bounded.

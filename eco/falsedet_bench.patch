@@ -1,6 +1,6 @@
 diff -ruN a/tb/icefall_sync_tb.sv b/tb/icefall_sync_tb.sv
---- a/tb/icefall_sync_tb.sv	2026-12-24 01:57:42.659829486 +0000
-+++ b/tb/icefall_sync_tb.sv	2026-12-24 02:01:14.152201114 +0000
+--- a/tb/icefall_sync_tb.sv	2026-12-24 02:41:50.184260807 +0000
++++ b/tb/icefall_sync_tb.sv	2026-12-24 02:53:44.361289690 +0000
 @@ -20,32 +20,47 @@
    localparam logic [11:0] ADDR_ENDRPT      = 12'h024;
    localparam logic [11:0] ADDR_OVF         = 12'h028;
@@ -60,7 +60,7 @@ diff -ruN a/tb/icefall_sync_tb.sv b/tb/icefall_sync_tb.sv
    localparam int          WORDS            = 1 << 15;
    localparam int          PACKETS          = 16;
 -  localparam int          SEGMENTS         = 8;
-+  localparam int          SEGMENTS         = 24;
++  localparam int          SEGMENTS         = 48;
    localparam int          PLANS            = 32;
    localparam int          MAX_ERRORS       = 40;
  
@@ -79,17 +79,26 @@ diff -ruN a/tb/icefall_sync_tb.sv b/tb/icefall_sync_tb.sv
    // CFO tolerance, 1% of a turn
    localparam int          CFO_TOLERANCE    = 655;
  
-@@ -90,6 +113,9 @@
+@@ -90,6 +113,18 @@
    localparam int          STALL_SAFE       = 800;
    localparam int          STALL_LONG       = 1100;
  
 +  // Lines sent between a write that cuts the flip search and the timeout group
 +  localparam int          RESTART_LEAD     = 100;
 +
++  // FIFO reset against the timeout restart. clk_adc and the two-cycle acquire cadence of clk_fast line
++  // up every 284 ns (125 clk_adc periods). A splice played from there after a FIFO reset restarts for
++  // its timeout in the same core cycle each time, the cycle that ends with the clk_fast rising edge
++  // 26.8 ns after the timeout group is sent. adc_rst_n reaches the sequencer two rising edges after its
++  // assertion, so an assertion MEET_OFFSET_NS after the group meets that cycle.
++  localparam real         CADENCE_ALIGN_NS = 284.0;
++  localparam real         MEET_OFFSET_NS   = 24.586;
++  localparam int          MEET_TRIES       = 4;
++
    // Core clock stop at a rate switch in clk_fast periods
    localparam real         SWITCH_STOP      = 2.0;
  
-@@ -189,6 +215,16 @@
+@@ -189,6 +224,16 @@
      $display("[%0.3f ns] %s", $realtime, message);
    endfunction
  
@@ -106,7 +115,7 @@ diff -ruN a/tb/icefall_sync_tb.sv b/tb/icefall_sync_tb.sv
    // ---------------------------------------------------------------------------
    // Case storage
    // ---------------------------------------------------------------------------
-@@ -197,6 +233,7 @@
+@@ -197,6 +242,7 @@
    int          line_count   [SLOTS];
    int          packet_count [SLOTS];
    int          packet_word  [SLOTS*PACKETS];
@@ -114,7 +123,7 @@ diff -ruN a/tb/icefall_sync_tb.sv b/tb/icefall_sync_tb.sv
  
    function automatic logic [31:0] record(int slot, int packet, int offset);
      return expected[slot*WORDS + packet_word[slot*PACKETS + packet] + offset];
-@@ -206,6 +243,10 @@
+@@ -206,6 +252,10 @@
      return int'(record(slot, packet, offset));
    endfunction
  
@@ -125,7 +134,7 @@ diff -ruN a/tb/icefall_sync_tb.sv b/tb/icefall_sync_tb.sv
    // Register settings of the cases
    int          case_thresh = THRESH_RESET;
    int          case_agc    = AGC_GROUPS;
-@@ -287,7 +328,27 @@
+@@ -287,7 +337,27 @@
        word += RECORD_DATA + symbols;
      end
  
@@ -153,7 +162,7 @@ diff -ruN a/tb/icefall_sync_tb.sv b/tb/icefall_sync_tb.sv
      for (int p = 0; p < packet_count[slot]; p++) begin
        timing = record(slot, p, RECORD_TIMING);
        cfo    = record(slot, p, RECORD_CFO);
-@@ -980,6 +1041,26 @@
+@@ -980,6 +1050,26 @@
      apb_check(ADDR_ENDRPT, last_status);
    endtask
  
@@ -180,7 +189,7 @@ diff -ruN a/tb/icefall_sync_tb.sv b/tb/icefall_sync_tb.sv
    task automatic conclude();
      #10;
      if (errors == 0) $display("BENCH PASS");
-@@ -993,6 +1074,30 @@
+@@ -993,6 +1083,50 @@
      plan_all_packets(segment, cause, lag);
    endtask
  
@@ -208,10 +217,30 @@ diff -ruN a/tb/icefall_sync_tb.sv b/tb/icefall_sync_tb.sv
 +    return line_time(segment - 1, restarts(slot, RESTART_LINE));
 +  endfunction
 +
++  // The splice played from the next aligned clk_adc edge, with adc_rst_n asserted offset ns after the
++  // timeout group is sent and the stream cut there
++  task automatic fifo_reset_try(int slot, int last, realtime offset);
++    int      segment;
++    realtime at;
++    at = CADENCE_ALIGN_NS * ($floor(($realtime + adc_period_ns) / CADENCE_ALIGN_NS) + 1.0);
++    #(at - adc_period_ns / 2.0 - $realtime);
++    segment = play_splice(slot, last);
++    set_deadline();
++    wait (segment_started[segment - 1]);
++    at = restart_group_time(slot, segment) + offset;
++    #(at - $realtime);
++    adc_rst_n   = 1'b0;
++    cut_request = 1'b1;
++    note($sformatf("adc_rst_n asserted %0.3f ns after the timeout group was sent", offset));
++    repeat (20) @(negedge clk_adc);
++    adc_rst_n = 1'b1;
++    #(500.0);
++  endtask
++
    // ---------------------------------------------------------------------------
    // Runs
    // ---------------------------------------------------------------------------
-@@ -1000,6 +1105,7 @@
+@@ -1000,6 +1134,7 @@
      logic [31:0] data;
      load_case(0, "workload");
      program_core(0);
@@ -219,7 +248,7 @@ diff -ruN a/tb/icefall_sync_tb.sv b/tb/icefall_sync_tb.sv
      play_case(0, CAUSE_LIMIT, 1'b0);
      apb_write(ADDR_SYMLIMIT, plan_symbols(0));
      set_deadline();
-@@ -1013,6 +1119,7 @@
+@@ -1013,6 +1148,7 @@
      $display("FIGURE track_cycles_per_kgroup %0d", worst_track);
      $display("FIGURE fifo_overflows %0d", data[15:0]);
      check_counters(sync_reports, 1'b0);
@@ -227,7 +256,7 @@ diff -ruN a/tb/icefall_sync_tb.sv b/tb/icefall_sync_tb.sv
      apb_check(ADDR_STATUS, 32'h0000_0001);
      report_bits();
      note($sformatf("largest cfo error %0d of %0d", worst_cfo_error, CFO_TOLERANCE));
-@@ -1080,11 +1187,13 @@
+@@ -1080,11 +1216,13 @@
      int          segment;
      load_case(0, "single");
      program_core(record_int(0, 0, RECORD_SYMBOLS));
@@ -241,7 +270,7 @@ diff -ruN a/tb/icefall_sync_tb.sv b/tb/icefall_sync_tb.sv
      apb_write(ADDR_THRESH, THRESH_RESET + 1);
      apb_write(ADDR_TIMING, 32'h0000_0009);
      apb_write(ADDR_LOOP, lower_soft_shift(case_loop));
-@@ -1116,6 +1225,8 @@
+@@ -1116,6 +1254,8 @@
      apb_check_error(1'b0, ADDR_THRESH, 32'h0);
      apb_check_error(1'b1, ADDR_SYMLIMIT, 32'h5);
      apb_check_error(1'b0, ADDR_PACKETS, 32'h0);
@@ -250,7 +279,7 @@ diff -ruN a/tb/icefall_sync_tb.sv b/tb/icefall_sync_tb.sv
      apb_check(ADDR_ID, ID_VALUE);
      cut_request = 1'b1;
      #(200.0);
-@@ -1194,6 +1305,7 @@
+@@ -1194,6 +1334,7 @@
      int          normal_waits;
      load_case(0, "single");
      program_core(record_int(0, 0, RECORD_SYMBOLS));
@@ -258,7 +287,7 @@ diff -ruN a/tb/icefall_sync_tb.sv b/tb/icefall_sync_tb.sv
  
      // Wait states of an undisturbed access
      normal_waits = 0;
-@@ -1247,6 +1359,7 @@
+@@ -1247,6 +1388,7 @@
  
      drain(2000.0);
      check_counters(sync_reports, 1'b0);
@@ -266,7 +295,7 @@ diff -ruN a/tb/icefall_sync_tb.sv b/tb/icefall_sync_tb.sv
    endtask
  
    task automatic run_cfo();
-@@ -1255,8 +1368,12 @@
+@@ -1255,8 +1397,12 @@
      load_case(0, "cfo");
      program_core(0);
      apb_write(ADDR_LOOP, lower_soft_shift(case_loop));
@@ -279,7 +308,7 @@ diff -ruN a/tb/icefall_sync_tb.sv b/tb/icefall_sync_tb.sv
  
      // The first packet has no carrier offset, so whole STF repetitions can be spliced ahead of
      // it. With 92 repetitions the detector times out before the flip and detects the packet anew.
-@@ -1267,6 +1384,7 @@
+@@ -1267,6 +1413,7 @@
      set_deadline();
      drain(2000.0);
      check_counters(sync_reports, 1'b0);
@@ -287,7 +316,7 @@ diff -ruN a/tb/icefall_sync_tb.sv b/tb/icefall_sync_tb.sv
      note($sformatf("largest cfo error %0d of %0d", worst_cfo_error, CFO_TOLERANCE));
    endtask
  
-@@ -1277,6 +1395,7 @@
+@@ -1277,6 +1424,7 @@
      // Timing window clamps, which leave the finger on the strongest path of these channels
      case_timing = 0;
      program_core(0);
@@ -295,7 +324,7 @@ diff -ruN a/tb/icefall_sync_tb.sv b/tb/icefall_sync_tb.sv
      play_case(0, CAUSE_END, 1'b1);
      play_case(1, CAUSE_END, 1'b0);
      set_deadline();
-@@ -1284,6 +1403,7 @@
+@@ -1284,6 +1432,7 @@
      apb_write(ADDR_TIMING, 32'h1F);
      drain(2000.0);
      check_counters(sync_reports, 1'b0);
@@ -303,7 +332,7 @@ diff -ruN a/tb/icefall_sync_tb.sv b/tb/icefall_sync_tb.sv
    endtask
  
    task automatic run_stall();
-@@ -1408,6 +1528,7 @@
+@@ -1408,6 +1557,7 @@
      logic [31:0] pattern;
      int          first;
      int          segment;
@@ -311,7 +340,7 @@ diff -ruN a/tb/icefall_sync_tb.sv b/tb/icefall_sync_tb.sv
      load_case(0, "single");
  
      // Reset values and identity
-@@ -1428,11 +1549,25 @@
+@@ -1428,11 +1578,25 @@
          end
        end
      end
@@ -337,7 +366,7 @@ diff -ruN a/tb/icefall_sync_tb.sv b/tb/icefall_sync_tb.sv
  
      // Read-only registers ignore writes
      for (int r = 0; r < REGISTERS; r++) begin
-@@ -1444,7 +1579,7 @@
+@@ -1444,7 +1608,7 @@
      end
  
      // Unmapped addresses
@@ -346,7 +375,7 @@ diff -ruN a/tb/icefall_sync_tb.sv b/tb/icefall_sync_tb.sv
      apb_check_error(1'b0, 12'h0FC, 32'h0);
      apb_check_error(1'b0, 12'h400, 32'h0);
      apb_check_error(1'b0, 12'hFFC, 32'h0);
-@@ -1457,6 +1592,7 @@
+@@ -1457,6 +1621,7 @@
      apb_check(ADDR_TIMING, 32'h0000_000B);
      apb_check(ADDR_SYMLIMIT, 32'h0000_4321);
      apb_check(ADDR_LOOP, 32'h0000_0A03);
@@ -354,7 +383,7 @@ diff -ruN a/tb/icefall_sync_tb.sv b/tb/icefall_sync_tb.sv
      apb_check(ADDR_CTRL, 32'h0);
      apb_check(ADDR_ID, ID_VALUE);
  
-@@ -1470,7 +1606,8 @@
+@@ -1470,7 +1635,8 @@
      apb_check_error(1'b0, ADDR_THRESH, 32'h0);
      apb_check_error(1'b0, ADDR_CTRL, 32'h0);
      apb_check_error(1'b0, ADDR_OVF, 32'h0);
@@ -364,7 +393,7 @@ diff -ruN a/tb/icefall_sync_tb.sv b/tb/icefall_sync_tb.sv
      apb_check(ADDR_ID, ID_VALUE);
      @(negedge pclk);
      rst_n = 1'b1;
-@@ -1558,16 +1695,69 @@
+@@ -1558,16 +1724,81 @@
        fail($sformatf("ENABLE inside the STF: %0d sync and %0d status reports in all, expected 3 and 4",
                       sync_reports, status_reports));
  
@@ -415,6 +444,18 @@ diff -ruN a/tb/icefall_sync_tb.sv b/tb/icefall_sync_tb.sv
 +    apb_check(ADDR_STATUS, 32'h1);
 +    check_falsedet(0);
 +    apb_check(ADDR_OVF, 32'h0);
++
++    // FIFO reset in the cycles up to the timeout restart's own, not counted. One cycle later the
++    // restart is counted, which shows that the last try of the window met it.
++    preset_falsedet(16'h0FFF);
++    for (int k = MEET_TRIES - 1; k >= 0; k--) begin
++      fifo_reset_try(1, last, MEET_OFFSET_NS - k * period_ns);
++      check_falsedet(0);
++    end
++    fifo_reset_try(1, last, MEET_OFFSET_NS + period_ns);
++    check_falsedet(1);
++    apb_check(ADDR_STATUS, 32'h1);
++    apb_check(ADDR_OVF, 32'h0);
 +    if (sync_reports != 3 + COUNT_PRESETS || status_reports != 4 + COUNT_PRESETS)
 +      fail($sformatf("timeout restarts: %0d sync and %0d status reports in all, expected %0d and %0d",
 +                     sync_reports, status_reports, 3 + COUNT_PRESETS, 4 + COUNT_PRESETS));
@@ -434,7 +475,7 @@ diff -ruN a/tb/icefall_sync_tb.sv b/tb/icefall_sync_tb.sv
    endtask
  
    task automatic run_exact();
-@@ -1575,24 +1765,28 @@
+@@ -1575,24 +1806,28 @@
      exact_soft   = 1'b1;
      random_ready = 1'b1;
      program_core(0);
@@ -463,7 +504,7 @@ diff -ruN a/tb/icefall_sync_tb.sv b/tb/icefall_sync_tb.sv
      report_bits();
    endtask
  
-@@ -1600,11 +1794,13 @@
+@@ -1600,11 +1835,13 @@
    // Clocks, watchdog and run selection
    // ---------------------------------------------------------------------------
    initial begin
@@ -480,7 +521,7 @@ diff -ruN a/tb/icefall_sync_tb.sv b/tb/icefall_sync_tb.sv
        forever #(period_ns / 2.0) clk_fast = ~clk_fast;
 diff -ruN a/tests/cases/back_to_back.falsedet.hex b/tests/cases/back_to_back.falsedet.hex
 --- a/tests/cases/back_to_back.falsedet.hex	1970-01-01 00:00:00.000000000 +0000
-+++ b/tests/cases/back_to_back.falsedet.hex	2026-12-24 02:05:44.196720667 +0000
++++ b/tests/cases/back_to_back.falsedet.hex	2026-12-24 02:41:50.203715643 +0000
 @@ -0,0 +1,13 @@
 +// generated by model/make_cases.py
 +// case back_to_back, timeout restarts counted by FALSEDET
@@ -497,7 +538,7 @@ diff -ruN a/tests/cases/back_to_back.falsedet.hex b/tests/cases/back_to_back.fal
 +00000000
 diff -ruN a/tests/cases/cfo.falsedet.hex b/tests/cases/cfo.falsedet.hex
 --- a/tests/cases/cfo.falsedet.hex	1970-01-01 00:00:00.000000000 +0000
-+++ b/tests/cases/cfo.falsedet.hex	2026-12-24 02:05:44.197076974 +0000
++++ b/tests/cases/cfo.falsedet.hex	2026-12-24 02:41:50.203813476 +0000
 @@ -0,0 +1,15 @@
 +// generated by model/make_cases.py
 +// case cfo, timeout restarts counted by FALSEDET
@@ -516,7 +557,7 @@ diff -ruN a/tests/cases/cfo.falsedet.hex b/tests/cases/cfo.falsedet.hex
 +00000c0f
 diff -ruN a/tests/cases/exact.falsedet.hex b/tests/cases/exact.falsedet.hex
 --- a/tests/cases/exact.falsedet.hex	1970-01-01 00:00:00.000000000 +0000
-+++ b/tests/cases/exact.falsedet.hex	2026-12-24 02:05:44.197377677 +0000
++++ b/tests/cases/exact.falsedet.hex	2026-12-24 02:41:50.203930425 +0000
 @@ -0,0 +1,13 @@
 +// generated by model/make_cases.py
 +// case exact, timeout restarts counted by FALSEDET
@@ -533,7 +574,7 @@ diff -ruN a/tests/cases/exact.falsedet.hex b/tests/cases/exact.falsedet.hex
 +00000000
 diff -ruN a/tests/cases/precursor.falsedet.hex b/tests/cases/precursor.falsedet.hex
 --- a/tests/cases/precursor.falsedet.hex	1970-01-01 00:00:00.000000000 +0000
-+++ b/tests/cases/precursor.falsedet.hex	2026-12-24 02:05:44.197670204 +0000
++++ b/tests/cases/precursor.falsedet.hex	2026-12-24 02:41:50.204041493 +0000
 @@ -0,0 +1,13 @@
 +// generated by model/make_cases.py
 +// case precursor, timeout restarts counted by FALSEDET
@@ -550,7 +591,7 @@ diff -ruN a/tests/cases/precursor.falsedet.hex b/tests/cases/precursor.falsedet.
 +00000000
 diff -ruN a/tests/cases/single.falsedet.hex b/tests/cases/single.falsedet.hex
 --- a/tests/cases/single.falsedet.hex	1970-01-01 00:00:00.000000000 +0000
-+++ b/tests/cases/single.falsedet.hex	2026-12-24 02:05:44.197980815 +0000
++++ b/tests/cases/single.falsedet.hex	2026-12-24 02:41:50.204147872 +0000
 @@ -0,0 +1,13 @@
 +// generated by model/make_cases.py
 +// case single, timeout restarts counted by FALSEDET
@@ -567,7 +608,7 @@ diff -ruN a/tests/cases/single.falsedet.hex b/tests/cases/single.falsedet.hex
 +00000000
 diff -ruN a/tests/cases/workload.falsedet.hex b/tests/cases/workload.falsedet.hex
 --- a/tests/cases/workload.falsedet.hex	1970-01-01 00:00:00.000000000 +0000
-+++ b/tests/cases/workload.falsedet.hex	2026-12-24 02:05:44.198270408 +0000
++++ b/tests/cases/workload.falsedet.hex	2026-12-24 02:41:50.204292923 +0000
 @@ -0,0 +1,13 @@
 +// generated by model/make_cases.py
 +// case workload, timeout restarts counted by FALSEDET
