@@ -648,7 +648,7 @@ $(ECO_BUILD)/10_eco.odb: $(ECO1_KEY) $(ECO_CONE) | $(BUILD)/10_eco.odb
 	mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
 	BUILD=$(ECO_BUILD) ECO1_START=$(BUILD)/10_eco.odb ECO1_BASE_BUILD=$(BUILD) \
 	  $(OPENROAD) -log $(ECO_BUILD)/logs/eco1.log flow/eco1/eco.tcl
-	grep -h -E '^SUMMARY|^ECO1' $(ECO_BUILD)/logs/1_edit_*.log $(ECO_BUILD)/logs/2_repair_*.log | tail -30
+	grep -h -E '^SUMMARY|^ECO1' $(ECO_BUILD)/logs/[1-4]_*.log | tail -40
 
 eco1-finish: $(ECO_BUILD)/final.odb
 
@@ -672,7 +672,12 @@ $(ECO_BUILD)/final.gds: $(ECO1_GDS_KEY) | $(ECO_BUILD)/final.odb
 ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) LIB_DIR=$(LIB_DIR) HANDOFF_DIR=handoff/eco1 \
   -o $(ECO_BUILD)/final.gds -o $(ECO_BUILD)/final.odb -o $(ECO_BUILD)/synth.v -o $(ECO_BUILD)/10_eco.odb
 
-.PHONY: eco1-handoff eco1-handoff-views eco1-own-checks eco1-signoff
+.PHONY: eco1-handoff eco1-handoff-views eco1-own-checks eco1-signoff eco1-picture
+
+# Layout picture of the ECO's final database, its new cells highlighted
+eco1-picture: $(ECO_BUILD)/final.odb
+	PICTURE_ODB=$(ECO_BUILD)/final.odb PICTURE_PNG=runs/layout_eco1.png PICTURE_HIGHLIGHT="eco1_* u_apb_regs.falsedet*" \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/layout_picture.tcl
 
 eco1-handoff: $(ECO_BUILD)/handoff/done
 

@@ -7,7 +7,6 @@ source flow/route_settings.tcl
 source flow/eco_settings.tcl
 source flow/eco1/settings.tcl
 set build $::env(BUILD)
-set start $::env(ECO1_START)
 
 # Each step runs in an openroad session of its own, as in release 1.0's ECO
 # stage: extraction drops the router's patches from the database in its
@@ -54,14 +53,27 @@ proc routed_session {log_base round} {
 
 if {![info exists ::env(ECO_ROUND)]} {
   file mkdir $build/logs $build/reports
-  routed_session 1_edit "edit $start 1_edit.odb - - -"
+  eco_session 1_edit "edit $::env(ECO1_START) 1_edit.odb - - -"
   set input 1_edit.odb
+
+  # Repair on the global routes first, so that one detailed route serves
   set index 0
   foreach {mode corner repair} $eco1_rounds {
     incr index
-    set output 2_repair_$index.odb
-    eco_session 2_repair_${index}_extract "extract $input 2_repair_$index.spef $mode $corner $repair"
-    routed_session 2_repair_$index "repair $input $output $mode $corner $repair"
+    set output 2_estimate_$index.odb
+    eco_session 2_estimate_$index "estimate $input $output $mode $corner $repair"
+    set input $output
+  }
+  routed_session 3_route "route $input 3_route.odb - - -"
+  set input 3_route.odb
+
+  # Then on the extracted wires; a round without a miss changes nothing
+  set index 0
+  foreach {mode corner repair} $eco1_rounds {
+    incr index
+    set output 4_repair_$index.odb
+    eco_session 4_repair_${index}_extract "extract $input 4_repair_$index.spef $mode $corner $repair"
+    routed_session 4_repair_$index "repair $input $output $mode $corner $repair"
     set input $output
   }
   file copy -force $build/$input $build/10_eco.odb
@@ -70,7 +82,7 @@ if {![info exists ::env(ECO_ROUND)]} {
 
 lassign $::env(ECO_ROUND) step input output mode corner repair
 set repair [split $repair +]
-if {$step in {edit extract}} {
+if {$step in {edit extract route}} {
   set ::env(CORNER) slow
 } else {
   set ::env(CORNER) $corner
@@ -129,6 +141,23 @@ if {$step eq "extract"} {
   exit
 }
 
+# =============================================================================
+# Detailed route
+# =============================================================================
+
+if {$step eq "route"} {
+  set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $trunk_min_layer-$max_routing_layer
+  if {[llength [reroute_listed]]} {
+    global_route -start_incremental
+    global_route -end_incremental
+  }
+  detailed_route -droute_end_iter $route_end_iteration -verbose 1 \
+    -output_drc $build/reports/eco1_drc_[file rootname $output].rpt
+  global_connect
+  write_db $build/$output
+  exit
+}
+
 if {$step eq "edit"} {
 
 # =============================================================================
@@ -184,8 +213,9 @@ proc pin_net {inst_name pin} {
   return [$iterm getNet]
 }
 
-# A data port's net ends in the buffer that the flow put beside its pin; new
-# logic reads the buffer's output, so that the port keeps one input
+# A data port's net ends in the buffer that the flow put beside its pin, or
+# in a hold buffer; new logic reads that buffer's output, so that the port
+# keeps one input
 proc port_net {name} {
   set bterm [$::block findBTerm $name]
   if {$bterm eq "NULL"} {
@@ -196,7 +226,7 @@ proc port_net {name} {
   if {[llength $loads] == 1} {
     set load [lindex $loads 0]
     set inst [$load getInst]
-    if {[string match BUF* [[$inst getMaster] getName]] && [$load getMTerm] ne "NULL" && [[$load getMTerm] getName] eq "A"} {
+    if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]] && [[$load getMTerm] getName] eq "A"} {
       return [[$inst findITerm Y] getNet]
     }
   }
@@ -712,6 +742,45 @@ foreach flop $order {
 }
 $to_pin connect $net
 
+# The scan enable's buffer, made after legalization, stands at the mean of
+# its pins and is legalized alone
+set late {}
+foreach inst $new_insts {
+  if {[$inst isPlaced]} continue
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    foreach other [$net getITerms] {
+      if {[$other getInst] eq $inst || ![[$other getInst] isPlaced]} continue
+      lassign [$other getAvgXY] found x y
+      if {!$found} continue
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      incr count
+    }
+  }
+  $inst setLocation [expr {int($sum_x / $count)}] [expr {int($sum_y / $count)}]
+  $inst setPlacementStatus PLACED
+  lappend late $inst
+}
+if {[llength $late]} {
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $late} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement -max_displacement $eco1_max_displace
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  puts "ECO1: [llength $late] cells placed after the stitch"
+}
+
 # The chain's new length for the project's floorplan and scan check
 set fh [open $::env(ECO1_BASE_BUILD)/scan_chains.json]
 set text [read $fh]
@@ -757,11 +826,8 @@ foreach net [dict values $rerouted] {
   }
 }
 puts "ECO1: [dict size $rerouted] nets routed again"
-reroute_listed
 
 global_route -end_incremental
-detailed_route -droute_end_iter $route_end_iteration -verbose 1 \
-  -output_drc $build/reports/eco1_drc_[file rootname $output].rpt
 global_connect
 write_db $build/$output
 exit
@@ -771,18 +837,27 @@ exit
 # Repair of the new logic
 # =============================================================================
 
-set spef $build/[regsub {\.odb$} $output .spef]
 set ::clock_tree_built 1
 foreach file $mode_sdc($mode) {
   read_sdc $file
 }
-foreach loaded $corners {
-  read_spef -corner $loaded $spef
+# Before the detailed route the wires are estimated from placement: the
+# guides read back from a routed database miss pins of untouched nets
+if {$step eq "estimate"} {
+  estimate_parasitics -placement
+} else {
+  set spef $build/[regsub {\.odb$} $output .spef]
+  foreach loaded $corners {
+    read_spef -corner $loaded $spef
+  }
 }
 
 with_output_to_variable setup {report_worst_slack -max -digits 1}
 with_output_to_variable hold  {report_worst_slack -min -digits 1}
-puts "ECO1 round: $mode $corner [join $repair +], routed: [string trim $setup] | [string trim $hold]"
+puts "ECO1 round: $step $mode $corner [join $repair +], before repair: [string trim $setup] | [string trim $hold]"
+
+report_checks -path_delay max -group_path_count 5 -format end -digits 1
+report_checks -path_delay min -group_path_count 5 -format end -digits 1
 
 set misses 0
 if {"setup" in $repair && [worst_slack -max] < 0} {
@@ -804,21 +879,18 @@ if {"design" in $repair && ($slew_misses || $cap_misses)} {
   incr misses
 }
 if {!$misses} {
-  puts "SUMMARY eco1 $mode $corner | no miss to repair | [string trim $setup] | [string trim $hold]"
+  puts "SUMMARY eco1 $step $mode $corner | no miss to repair | [string trim $setup] | [string trim $hold]"
   file copy -force $input $build/$output
   exit
 }
 
-# Release 1.0's cells and nets are dont_touch, so that repair sizes only the
-# new cells and buffers only the new nets
+# Release 1.0's nets are dont_touch, so that repair buffers only the new
+# nets and sizes only their drivers, which are new cells. A dont_touch cell
+# would also stop a hold buffer ahead of a 1.0 register's pin (RSZ-3009), so
+# the 1.0 cells are checked after repair instead: none may change.
 set base_names {}
 foreach name [read_list $build/base_cells.txt] {
   dict set base_names $name 1
-}
-foreach inst [$block getInsts] {
-  if {[dict exists $base_names [$inst getName]]} {
-    $inst setDoNotTouch 1
-  }
 }
 set base_net_names {}
 foreach name [read_list $build/base_nets.txt] {
@@ -903,8 +975,10 @@ puts "ECO1: [llength $changed] new or changed cells, [dict size $rerouted] nets 
 reroute_listed
 
 global_route -end_incremental
-detailed_route -droute_end_iter $route_end_iteration -verbose 1 \
-  -output_drc $build/reports/eco1_drc_[file rootname $output].rpt
+if {$step ne "estimate"} {
+  detailed_route -droute_end_iter $route_end_iteration -verbose 1 \
+    -output_drc $build/reports/eco1_drc_[file rootname $output].rpt
+}
 global_connect
 
 # The flags stay out of the database that later stages and sign-off read
@@ -916,7 +990,7 @@ foreach net [$block getNets] {
 }
 write_db $build/$output
 
-estimate_parasitics -global_routing
+estimate_parasitics -placement
 with_output_to_variable setup {report_worst_slack -max -digits 1}
 with_output_to_variable hold  {report_worst_slack -min -digits 1}
-puts "SUMMARY eco1 $mode $corner | repaired | [string trim $setup] | [string trim $hold] (estimated on changed nets)"
+puts "SUMMARY eco1 $step $mode $corner | repaired | [string trim $setup] | [string trim $hold] (estimated on changed nets)"

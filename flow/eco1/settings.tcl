@@ -27,10 +27,12 @@ set eco1_max_displace  40
 # Repair rounds
 # =============================================================================
 
-# Mode, corners and repairs of each round after the edit, as in release 1.0's
-# ECO stage. Every 1.0 cell and net is dont_touch in these sessions.
+# Mode, corners and repairs of each round, on placement estimates before the
+# detailed route and on extracted wires after it. The new paths have about
+# 180 ps of setup slack, so setup is judged but not repaired: setup repair
+# would resize 1.0 cells on the paths that the estimates misjudge.
 set eco1_rounds {
-  acquire slow setup+hold+design
+  acquire slow design
   acquire fast hold
   shift fast hold
 }
