@@ -688,7 +688,8 @@ Release 1.0 has no spare cells, so the ECO uses every layer. ``flow/eco1/eco.tcl
    ID bits of ``prdata[1:0]`` are edited at those registers' D pins. The old logic stays and feeds
    the edit, which adds the count at 0x030 and removes the error there.
 3. Each 1.0 net that new logic reads gains one load only, a new buffer, and the new loads hang on
-   the buffer's net. Repair may then size and buffer these nets, while every 1.0 net stays as it was.
+   the buffer's net. A data port's net keeps its single load: new logic reads the output of the
+   port's own buffer or hold buffer.
 4. New cells start at the mean position of their neighbours' pins, the counter's flops pulled
    toward the centre of ``apb_regs``' flops, and are legalized into free sites with every 1.0 cell
    locked. No 1.0 cell moves.
@@ -698,9 +699,13 @@ Release 1.0 has no spare cells, so the ECO uses every layer. ``flow/eco1/eco.tcl
    chain whose link lies nearest the new flops. Both neighbours are ``clk_core`` flops, so the
    chain stays in one domain and needs no lockup latch. The chain grows by 16 flops and 16
    inversions, which keeps its shift parity.
-7. Every net with a pin on a new cell is routed again by incremental global and detailed routing.
-   Repair rounds follow with 1.0's cells and nets dont_touch, so that repair sizes only new cells
-   and buffers only new nets. Release 1.0's fill, extraction and stream steps finish the database.
+7. Every net with a pin on a new cell is routed again by incremental global routing. Repair
+   rounds on placement estimates (acquire at SS for slew and capacitance, acquire and shift at FF
+   for hold) come ahead of one detailed route, and the same rounds on extracted wires follow it.
+   Every 1.0 net is dont_touch in them, so repair buffers only new nets and sizes only their
+   drivers, and a session that changes any 1.0 cell stops with an error. Setup is judged but not
+   repaired, since setup repair would resize 1.0 cells. Release 1.0's fill, extraction and stream
+   steps finish the database.
 
 The sign-off configuration ``signoff/icefall_sync_eco1.toml`` has release 1.0's limits, modes and
 constraints. Its ``[frozen]`` table starts from release 1.0's routed database and keeps ports, pins,
