@@ -40,6 +40,25 @@ figure = "cells_removed"
 max    = 0
 
 # =============================================================================
+# Hand-off views
+# =============================================================================
+
+# make eco1-handoff writes them from the ECO's final database by release
+# 1.0's hand-off rules; make eco1-handoff-views copies the small ones into
+# handoff/eco1/
+[[rebuilt]]
+committed = "handoff/eco1/icefall_sync.lef"
+built     = "$build/handoff/icefall_sync.lef"
+
+[[rebuilt]]
+committed = "handoff/eco1/*.lib"
+built     = "$build/handoff/*.lib"
+
+[[rebuilt]]
+committed = "handoff/eco1/*.sdc"
+built     = "$build/handoff/*.sdc"
+
+# =============================================================================
 # Faults of the project's own checks
 # =============================================================================
 
@@ -84,4 +103,14 @@ build   = "sed -i 's/[.]Y(scan_out\\[0\\]))/.Y())/' build/eco1/final.v"
 command = "scripts/scan_shift.sh build/eco1/final.v build/checks/scan_shift_fault"
 says    = "chain 0: pattern not returned"
 needs   = ["build/eco1/final.v"]
+release = true
+
+# The model check on the ECO's acquire models with adc_valid's setup arc at
+# SS 20 ps later: the check must refuse it
+[[fault]]
+name    = "model_check"
+build   = "python3 scripts/model_shift_arc.py build/eco1/handoff/icefall_sync_acquire_ss.lib build/eco1/handoff/icefall_sync_acquire_ss.lib --pin adc_valid --type setup_rising --offset 20"
+command = "make --no-print-directory BUILD=build/eco1 LIB_DIR=build/flow/lib check-model MODES=acquire THREADS=4"
+says    = "MODEL CHECK acquire ss FAIL"
+needs   = ["build/eco1/handoff/icefall_sync_acquire_ss.lib", "build/eco1/handoff/icefall_sync_acquire_ff.lib", "build/eco1/final.v", "build/eco1/handoff/icefall_sync_ss.spef", "build/eco1/handoff/icefall_sync_ff.spef", "build/flow/lib/*"]
 release = true
