@@ -120,4 +120,21 @@ plusargs.
    S4   Bench ``test=stall`` (status report with the overrun flag after ``sym_valid`` falls).
    S5   Insertion-delay script on the designed tree: r04 meets 420 ps before routing, and run
         r18's extracted final database reaches 381.6 ps at most (track, SS) against 420 ps.
+   E1   flow/eco1/eco.tcl sets every 1.0 cell and net dont_touch in each session and stops
+        with an error if a 1.0 cell's master, place or orientation differs after repair;
+        the ECO configuration's ``frozen`` check and its goals ``cells_moved`` and
+        ``cells_removed`` (at most 0) on run r23's final database.
+   E2   The ECO configuration's ``lock`` check, in CI (``make eco1-function``) and in run
+        r23's sign-off runs.
+   E3   Bench ``test=apb``: walking-one and walking-zero loads of ``FALSEDET``, then timeout
+        restarts counted from presets 0x0000, 0x00FF, 0x7FFF, 0xFFFE and 0xFFFF, so that the
+        count carries into bits 8 and 15 and saturates; the other runs with timeouts preset
+        values below other carries. The ECO configuration's ``coverage`` and ``mutants``
+        checks on the patched RTL.
+   E4   The ECO configuration's ``equiv`` check of run r23's final netlist against the
+        patched copy's synthesis; bench ``test=apb`` reads ``ID`` 0x1CEF0002.
+   E5   RTL assertions in the patched ``sync_ctrl`` (the counted event is the restart, and
+        neither a FIFO reset nor ``ENABLE`` low counts) and ``apb_regs`` (a write in the
+        cycle of a count loads the written value plus one); bench ``test=apb`` meets a FIFO
+        reset with the restart's own core cycle and one cycle later.
    ==== ===================================================================================

@@ -693,12 +693,19 @@ Release 1.0 has no spare cells, so the ECO uses every layer. ``flow/eco1/eco.tcl
 4. New cells start at the mean position of their neighbours' pins, the counter's flops pulled
    toward the centre of ``apb_regs``' flops, and are legalized into free sites with every 1.0 cell
    locked. No 1.0 cell moves.
+   In run r23 the edit adds 292 cells (the counter's 159, the decode, read and ID edits, and the
+   taps of the 68 1.0 nets that new logic reads), and after them come one scan-enable buffer and
+   two hold buffers. They lie in free sites around ``apb_regs``' flops, whose centre is
+   (176.9, 133.2) um; a tap stands beside the 1.0 net that it reads, the farthest 150.6 um away.
 5. Each new flop is clocked from the leaf net of the nearest ``apb_regs`` flop, so the counter's
-   flops share the leaves of the register file.
+   flops share the leaves of the register file. In run r23 the 16 flops hang on three
+   ``clk_core`` leaf nets (``clknet_4_0``, ``4_6`` and ``4_12``).
 6. The 16 flops are stitched, in order of position, between the two neighbouring flops of one
    chain whose link lies nearest the new flops. Both neighbours are ``clk_core`` flops, so the
    chain stays in one domain and needs no lockup latch. The chain grows by 16 flops and 16
-   inversions, which keeps its shift parity.
+   inversions, which keeps its shift parity. In run r23 this is chain 6, between
+   ``u_lane3.update_prod_im[6]`` and ``u_lane3.update_oldest_im[5]``, whose link lies 0.5 um from
+   the new flops' centre: it grows from 2,479 to 2,495 flops and still inverts.
 7. Every net with a pin on a new cell is routed again by incremental global routing. Repair
    rounds on placement estimates (acquire at SS for slew and capacitance, acquire and shift at FF
    for hold) come ahead of one detailed route, and the same rounds on extracted wires follow it.
