@@ -93,12 +93,12 @@ the north and south edges, at least 0.288 um apart. Each interface has a share o
 counted from the edge's west or south end (``pin_region`` in flow/settings.tcl), and the pin
 placer chooses the positions inside it. The clock, the core reset and the scan clock are placed by
 the floorplan script on the routing track nearest their target, each 0.024 x 0.24 um. The edges,
-the regions and the positions of r18 are listed below.
+the regions and the positions of r22 are listed below.
 
-.. table:: Pin edges, r18 positions
+.. table:: Pin edges, r22 positions
 
    ==============  ==============================  ===========  ====================  ============
-   Interface       Ports                           Edge, layer  Region (um)           r18 (um)
+   Interface       Ports                           Edge, layer  Region (um)           r22 (um)
    ==============  ==============================  ===========  ====================  ============
    Clock           clk_fast                        south, M5    track nearest x =     x 3.18
                                                                 3.16 (core edge +
@@ -120,7 +120,9 @@ the regions and the positions of r18 are listed below.
                                                                 4.96
    ==============  ==============================  ===========  ====================  ============
 
-The r18 positions are those of r18's final database. The floorplan places ``clk_fast``, ``rst_n``
+The r22 positions are those of r22's final database, the second clean build of release 1.0, as
+scripts/layout_facts.tcl lists them; they equal r18's, and release 1.1's database (r23) has the
+same. The floorplan places ``clk_fast``, ``rst_n``
 and ``scan_clk`` on the tracks nearest their targets, and no later stage moves a pin.
 
 2.2 Spacing and halo
@@ -129,7 +131,8 @@ and ``scan_clk`` on the tracks nearest their targets, and no later stage moves a
 The block needs no placement halo of its own. Apart from the signal pins, every shape stays inside
 the die edge. The cells lie in the core, 2.16 um in, the M9 pins end 2.15 um above the south edge
 and at least 2.10 um below the north edge, and the M8 stripes run from x = 3.52 to 238.40 um for VSS
-and from 7.84 to 242.72 um for VDD (r18's final DEF). Another block or the chip's cells may
+and from 7.84 to 242.72 um for VDD (r22's final database, scripts/layout_facts.tcl; r23's the
+same). Another block or the chip's cells may
 therefore come up to the die edge wherever there is no pin.
 
 In front of each pin region the chip must leave its router room to reach every pin along the pin's
@@ -170,8 +173,8 @@ listed below.
    =======  ==========================  ==========  ==============  ==========================
 
 In R0 the centres of the M9 stripes lie at x = 4.32 + 8.64 k um for VSS and x = 8.64 + 8.64 k um
-for VDD, with k from 0 to 27 (r18's final DEF). In MY they lie at x = 10.53 + 8.64 k um for VSS
-and x = 6.21 + 8.64 k um for VDD.
+for VDD, with k from 0 to 27 (r22's final database, scripts/layout_facts.tcl; r23's the same).
+In MY they lie at x = 10.53 + 8.64 k um for VSS and x = 6.21 + 8.64 k um for VDD.
 
 3.2 IR drop
 -----------
@@ -595,9 +598,10 @@ layout (``assembly_cells.txt`` lists the cells). That layout must match the macr
 kit's ASAP7 platform, with which the block was built and signed off, in outline, pins and
 obstructions. The block's wires keep their spacing to the SRAM pins, because the router worked on
 that LEF and sign-off's routing check holds the routed database to it. The instances are listed
-below with r18's placement (lower-left corner, R0 block).
+below with r22's placement (lower-left corner, R0 block; scripts/layout_facts.tcl, r23's the
+same).
 
-.. table:: SRAM instances, r18 placement
+.. table:: SRAM instances, r22 placement
 
    ===========================  ===============  ============  ===========  ===============
    Instance                     Macro            Size (um)     Orientation  Location (um)
