@@ -11,9 +11,11 @@ and ``shift``. Its ports and registers are specified in the interface document (
 and its design in the specification (doc/plan.rst).
 
 A figure measured on a layout names the run that made it. The timing, clock, model and hand-off
-figures are those of run r20 (runs/r20_release.rst), the clean build and release sign-off of
-release 1.0 (commit 445aef3, section 11); the placement, power and SRAM figures name r18
-(runs/r18_closure.rst), whose floorplan r20 shares. The bench figures of the rate switch name
+figures of release 1.0 are those of run r20 (runs/r20_release.rst), the clean build and release
+sign-off of release 1.0 (commit 445aef3, section 11). The pin, supply, power, stream, exception,
+crossing and SRAM figures are those of run r22 (runs/r22_second_build.rst), the second clean build
+of release 1.0, whose sign-off slack and hand-off views equal r20's. Release 1.1's figures name run
+r23 (runs/r23_eco1.rst, section 12). The bench figures of the rate switch name
 their own run, and figures without a run are design values of the flow's settings and
 constraints.
 
@@ -196,22 +198,26 @@ configuration's ``[[macro]]`` entries name.
    fakeram_32x46     4       0.5 mW   2.0 mW
    ================  ======  =======  =======
 
-The results of r18's sign-off run are given below. They rest on the assumed SRAM power and are
-estimates.
+The results of r22's sign-off run (the whole record run of release 1.0) are given below, with
+r18's beside them. They rest on the assumed SRAM power and are estimates.
 
-.. table:: Power and IR drop, r18 sign-off
+.. table:: Power and IR drop, r22 and r18 sign-off
 
-   ======================  ==============================================
-   Figure                  r18
-   ======================  ==============================================
-   Power at TT, workload   91.4 mW, of which 46.2 mW in the SRAMs
-   IR drop, VDD            2.25% (15.7 mV) at clkbuf_4_5__f_clk_front_t7
-   IR drop, VSS            1.83% (12.8 mV) at clkbuf_0_clk_front_t13
-   ======================  ==============================================
+   ======================  ==========================================  ==========================================
+   Figure                  r22                                         r18
+   ======================  ==========================================  ==========================================
+   Power at TT, workload   91.0 mW                                     91.4 mW, of which 46.2 mW in the SRAMs
+   IR drop, VDD            1.56% (10.9 mV) at clk_fast_port_buf        2.25% (15.7 mV) at
+                                                                       clkbuf_4_5__f_clk_front_t7
+   IR drop, VSS            1.42% (9.97 mV) at                          1.83% (12.8 mV) at
+                           clkbuf_0_clk_acquire_t13                    clkbuf_0_clk_front_t13
+   ======================  ==========================================  ==========================================
+
+r22's run reports the block's total only; the SRAMs' share was not read again.
 
 The drop of the chip's grid up to the block's pins adds to the block's own, so the chip's grid to
-each instance must stay within what the chip's budget leaves after the block's drop (2.25% in
-r18, with ideal supplies at the pins).
+each instance must stay within what the chip's budget leaves after the block's drop (1.56% in
+r22, with ideal supplies at the pins).
 
 4. Clocks and Resets
 ====================
@@ -314,23 +320,24 @@ routing ``sym_clk`` and the 42 stream and report outputs as one group with match
 keeping the delay of ``sym_clk`` to the decoder plus the decoder's launch back to the block within
 half a core period (500 ps in acquire). The decoder must take a ``sym_clk`` whose period changes
 between 1.0 and 2.0 ns and which pauses at a rate switch, so it must not build a clock of its own
-from ``sym_clk``. The stream figures of r18's sign-off are given below.
+from ``sym_clk``. The stream figures of r22's sign-off are given below.
 
-.. table:: Stream ports against sym_clk, r18 sign-off, ps
+.. table:: Stream ports against sym_clk, r22 sign-off, ps
 
    ======================  =================  ==================  ========================================
    Figure                  acquire            track               Path
    ======================  =================  ==================  ========================================
-   Output setup, SS        +133.2             +603.2              u_sync_ctrl.flush to sym_valid
-   Output setup, FF        +291.2             +761.2              u_sync_ctrl.flush to sym_valid
-   Output hold, SS         +77.7              +77.7               u_sym_out.rpt_data[18] to rpt_data[18]
-   Output hold, FF         +25.8              +25.8               u_sym_out.rpt_data[18] to rpt_data[18]
-   Port-register skew, SS  39.5 (at most 50)  39.5 (at most 100)  149 clk_core port registers, against
+   Output setup, SS        +132.2             +602.2              u_sym_out.rpt_data[13] to rpt_data[13]
+   Output setup, FF        +282.8             +752.8              u_sync_ctrl.flush to sym_valid
+   Output hold, SS         +73.1              +73.1               u_sym_out.rpt_valid to rpt_valid
+   Output hold, FF         +27.5              +27.5               u_sym_out.rpt_valid to rpt_valid
+   Port-register skew, SS  29.0 (at most 50)  29.0 (at most 100)  149 clk_core port registers, against
                                                                   their mean
    ======================  =================  ==================  ========================================
 
 In acquire at TT and FF the worst setup path of the whole block starts at ``sym_ready`` (to
-``u_sync_ctrl.replay_chip[0]``, +138.8 ps at TT and +199.4 ps at FF in r18).
+``u_sync_ctrl.sync_report[10]``, +151.6 ps at TT, and to ``sync_report[12]``, +197.1 ps at FF, in
+r22).
 
 4.4 Resets
 ----------
@@ -447,7 +454,7 @@ clock at the registers (flow/constraints/shift_ports.sdc).
    rst_n, adc_rst_n, presetn  in    resets, taken as data               input 0 to 4.0 ns
    =========================  ====  ==================================  ==================
 
-In r18's sign-off, shift has +241.8 ps of setup slack at SS and +4.3 ps of hold slack at FF.
+In r22's sign-off, shift has +347.3 ps of setup slack at SS and +2.2 ps of hold slack at FF.
 
 6. Constraints
 ==============
@@ -508,7 +515,7 @@ each interface are listed below as the minimum and maximum delay outside the blo
 ---------------------
 
 The constraints hold the 26 timing exceptions listed below, each with its reason beside it in its
-file (r18's sign-off counted 26 exceptions on 1,380 endpoints, with bounds of 1.0 ns). Every
+file (r22's sign-off counted 26 exceptions on 1,380 endpoints, with bounds of 1.0 ns). Every
 ``set_max_delay`` is ``-ignore_clock_latency`` and is paired with a ``set_false_path -hold`` on the
 same paths. In shift the tester drives ``clk_adc``, ``pclk`` and ``scan_clk`` as clocks of their
 own, so the crossings' bounds stand in for their hold checks there as in operation.
@@ -565,7 +572,7 @@ own, so the crossings' bounds stand in for their hold checks there as in operati
 
 The sign-off configuration (signoff/icefall_sync.toml) has no ``[[exception]]`` entries. Its
 ``[[crossing]]`` entries name each crossing between clocks with its scheme, as listed below.
-Sign-off found 7,913 crossings in r18, every one under an entry, and checks their structure only
+Sign-off found 7,927 crossings in r22 (7,913 in r18), every one under an entry, and checks their structure only
 (Gray coding, pulse widths and the data's stability are left to the bench).
 
 .. table:: Crossings
@@ -628,9 +635,9 @@ In an MY instance of the block every SRAM is mirrored once more, so the MY macro
 the R0 macros MY, both legal for these macros.
 
 Sign-off's LVS traced the block's metal to the SRAMs' pins and did not look inside them, and its DRC
-ran with the SRAMs as empty cells. In r18's sign-off drc passed 3 of 3 items and lvs 7 of 7. The kit
-deck ran on 85 of the die's 425 windows, which the sign-off command draws, and the 24,523 markers
-that it found lie in 16 rules that the kit's stock designs break too, which are not judged. The
+ran with the SRAMs as empty cells. In r22's sign-off drc passed 3 of 3 items and lvs 7 of 7. The kit
+deck ran on 85 of the die's 425 windows, which the sign-off command draws, and the 24,330 markers
+that it found lie in 15 rules that the kit's stock designs break too, which are not judged. The
 kit's SRAM Liberty is typical only, so timing through the SRAMs carries a 10% derate and is an
 estimate (specification, section 5). The assembled layout with the memories' own layouts is checked
 at chip level.
@@ -663,7 +670,7 @@ database. ``make signoff`` builds the views ahead of the sign-off run. The files
    ==========================================  ============================================================
 
 Sign-off reads the SS and FF parasitics from one set of RC rules, so both SPEF files carry the same
-wire capacitance (102.0 pF in r18's sign-off).
+wire capacitance (102.0 pF in r18's sign-off; the figure was not read again in r20 or r22).
 
 9. Timing Models
 ================
@@ -770,8 +777,10 @@ levels inside the block. The sign-off slacks of r20's release run are listed bel
    shift     +347.3     +22.6     +551.3     +12.3     +666.3     +2.2
    ========  =========  ========  =========  ========  =========  ========
 
-In r18 the worst setup path at SS in acquire ran from ``u_chip_buffer.head[0]`` to
-``u_chip_buffer.rep_chips[8]``, beside the chip buffer's first SRAM bank.
+In r22 the worst setup path at SS in acquire runs from ``u_derotator.sin_mag[13]`` to
+``u_derotator.rot_re[16]`` (+33.5 ps, at (106.8, 53.6) um in the south of the die), and the worst
+hold path at FF from ``u_chip_buffer.stage_word[18]`` to ``u_chip_buffer.write_word[18]`` (+2.2 ps,
+beside the chip buffer's first SRAM bank); runs/r20_release.rst lists the five worst of each.
 
 At chip level an instance can be timed through its Liberty models (section 9) or flat, from
 ``icefall_sync.v`` with the SPEF of the corner; the models agree with flat timing within 5 ps at

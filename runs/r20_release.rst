@@ -107,6 +107,37 @@ cells (122,706 synthesized), utilization 62.8% final, no router violation, no DR
 91.0 mW at TT on the workload (46.2 mW the SRAMs' assumed power), coverage 99.5% of lines and 99.1%
 of branches, mutants 93% and 100% in control (survivors 24 and 26), 7,913 crossings.
 
+Worst endpoints
+===============
+
+The worst five setup endpoints at SS in acquire, and the worst five hold endpoints at FF, are listed
+below with their place (scripts/worst_endpoints.tcl, the region being the ninth of the die by
+thirds). r20's build folder was lost with its machine before they were read, so they come from
+r22's final database (runs/r22_second_build.rst), the second clean build of the same commit's
+stages, whose sign-off slack in every mode and corner and whose hand-off views equal r20's. They
+were read with ``MODE=acquire CHECK=setup CORNER=slow`` and ``CHECK=hold CORNER=fast`` on
+``build/flow/final.odb`` with ``build/flow/final.spef``. Hold at FF is the same in every mode.
+
+.. table:: Worst endpoints of r20's stages (read on r22's final database)
+
+   ===== ======== ============================================ ================== =========================
+   Check Slack    Endpoint                                     Place (um)         Region
+   ===== ======== ============================================ ================== =========================
+   setup +33.5    ``u_derotator.rot_re[16]/D``                 (106.77, 53.58)    south
+   setup +35.5    ``u_derotator.rot_re[17]/D``                 (106.66, 53.34)    south
+   setup +35.7    ``u_despreader.partial_cross[63]/D``         (113.52, 63.30)    center
+   setup +36.4    ``u_despreader.partial_cross[61]/D``         (116.60, 62.76)    center
+   setup +37.0    ``u_chan_est.g_bank[3].s2_im_sin_low[18]/D`` (55.58, 85.74)     west
+   hold  +2.2     ``u_chip_buffer.write_word[18]/D``           (125.13, 23.88)    south, beside bank 0 SRAM
+   hold  +3.4     ``u_golay_corr.g_stage[4].a_q[38]/SI``       (35.55, 22.82)     southwest
+   hold  +3.9     ``u_chip_buffer.u_bank2.u_ram/addr_in[2]``   (211.42, 40.91)    southeast, at the SRAM
+   hold  +4.9     ``u_adc_fifo.store[11][17]/SI``              (4.78, 64.66)      west
+   hold  +5.1     ``u_adc_fifo.store[8][44]/SI``               (15.47, 60.88)     west
+   ===== ======== ============================================ ================== =========================
+
+The worst setup path starts at ``u_derotator.sin_mag[13]``, in the derotator, where r18's ended
+beside the chip buffer's first bank (``rep_chips[8]``, +9.0 ps); the move was not traced.
+
 Own checks
 ==========
 
