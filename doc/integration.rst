@@ -792,25 +792,17 @@ applied to the instance's own cells and pins.
 
 Release 1.0 is commit 445aef3. Its release sign-off run (r20, ``signoff run
 signoff/icefall_sync.toml --release``, which also plants the ``[[fault]]`` entries of the project's
-own checks) ended SIGNOFF PASS with 30 checks passed (lock, frozen, antenna and levels not applicable), and signoff/pending is empty. The build it judged is r20's, from a
-clean checkout on an empty build folder (runs/r20_release.rst says how it was run, with one stop
-and restart of the make as its ECO stage began). The project's own checks on r20's final database
-all pass: the floorplan and scan check (1,114 checks, and its pin bad input refused), the clock
-report (section 4.2), the SLVT share (3.4%), the four-state reset simulation (36 of 36), the scan
-shift through the eight chains (8 of 8) and the model check (section 9.3). The figures of
-sections 2, 3, 4.3, 6 and 7 that name r18 (pin positions, supply straps, IR drop and power, the
-stream's slack against ``sym_clk``, exception and crossing counts, SRAM placement) were not
-measured again on r20, whose floorplan script and constraints are r18's; the chains of section 5.1
-are the same in both. runs/signoff.csv, the sign-off record, has r20's setup and hold slack and r18's other
-figures, since a record is written in a run of its own and only the slack check was run for it.
+own checks) ended SIGNOFF PASS with 30 checks passed (lock, frozen, antenna and levels not
+applicable), and signoff/pending is empty. r22, the second clean build of release 1.0 from an empty
+build folder with no stop, gave the same slack in every mode and corner and hand-off views equal to
+r20's byte for byte, and its whole sign-off run (``--record``) ended SIGNOFF PASS with 29 checks
+passed; runs/signoff.csv's ``icefall_sync`` rows are that run's (runs/r22_second_build.rst). The
+figures of sections 2, 3, 4.3, 6 and 7 are r22's, but for the SPEF wire capacitance of section 8,
+which is r18's. Release 1.1 is section 12.
 The open items are the following:
 
-- The release build. r20's make of the final database was stopped once, as its ECO stage began,
-  and started again on a commit whose only stage change was that stage's script; every other stage
-  came from the first make. No second clean build has been compared with r20's views.
-- Lock. The release run ran in a clone outside the project's workspace, where the locked limits
-  cannot be reached, so its lock check had nothing to compare (N/A). The lock check run in the
-  workspace on the same commit is reported in the README.
+- Lock. r20's release run ran in a clone outside the project's workspace, so its lock check had
+  nothing to compare (N/A); release 1.1's release run ran in the workspace and compared it.
 - Bench. The bench has twelve runs, the most that sign-off takes, so a new check must join an
   existing run. Its scan-mode pause raises ``scan_mode`` inside a packet, which the interface does
   not promise in operation, and the late-ENABLE check leans on the power levels of the ``single``
@@ -825,3 +817,44 @@ The open items are the following:
   no delay.
 - CI. ``make ci`` runs an RTL half and a layout half and leaves out detailed placement and the
   later stages, which only ``make signoff`` covers.
+
+12. Release 1.1
+===============
+
+Release 1.1 is commit 1f6e037, revision 2 of the block, made as an ECO on release 1.0's routed
+database (specification, section 10). Its release sign-off run (r23, ``signoff run
+signoff/icefall_sync_eco1.toml --release`` in the project's workspace) ended SIGNOFF PASS with 32
+checks passed (antenna and levels not applicable), ``frozen``, ``equiv`` and ``rtl`` among them,
+on the database of run r23 (runs/r23_eco1.rst). What changes for the integrator:
+
+- Register. ``FALSEDET`` at 0x030 counts the sequencer's timeout restarts, saturating at 65,535; a
+  write loads it (interface document, section 5). An access to 0x030 no longer ends with
+  ``pslverr``.
+- ID. ``ID`` reads 0x1CEF0002 (release 1.0: 0x1CEF0001).
+- Scan. Chain 6 holds 2,495 flops (2,479 in release 1.0) and still inverts its data; the other
+  chains are unchanged, and the scan shift simulation passes through all eight chains of r23's
+  final netlist.
+- Layout and pins. The outline, the pins, the supply grid and the SRAM places are release 1.0's
+  (``frozen``: 0 changes; scripts/layout_facts.tcl lists the same figures), and the LEF in
+  handoff/eco1/ is release 1.0's byte for byte.
+- Timing views. The Liberty models and the SDC files in handoff/eco1/ come from r23's final
+  database (``make eco1-handoff``). The SDC files differ from release 1.0's only in the clock
+  arrivals that they carry (``pclk``'s mean arrival 56.4 ps at SS, was 56.1). The model check
+  passes on the 1.1 models in every mode at both corners (2,244 figures, none beyond 5 ps).
+
+.. table:: Sign-off slack, r23 release run, ps
+
+   ========  =========  ========  =========  ========  =========  ========
+   Mode      Setup SS   Hold SS   Setup TT   Hold TT   Setup FF   Hold FF
+   ========  =========  ========  =========  ========  =========  ========
+   acquire   +21.5      +23.8     +151.8     +12.3     +197.3     +2.3
+   track     +177.9     +23.8     +354.5     +12.3     +379.1     +2.3
+   shift     +177.9     +23.8     +439.8     +12.3     +585.2     +2.3
+   ========  =========  ========  =========  ========  =========  ========
+
+The clock report on r23's final database is within its targets on every line: ``clk_core`` 18,713
+leaves, at most 357.8 ps in acquire and 380.9 ps in track at SS, skew 54.2 ps at SS and 45.5 ps at
+FF. IR drop is 1.56% on VDD and 1.44% on VSS, power 91.0 mW at TT on the workload, and 8,407
+crossings lie under the configuration's entries (7,927 in r22; the new registers read
+``reg_cdc``'s held address and data).
+

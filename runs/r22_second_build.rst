@@ -60,3 +60,24 @@ checked (``check_sdc: PASS``, hand-off less project slack within 0.1 ps in every
 ``make handoff-views`` then copied the LEF, the six Liberty models and the three SDC files over
 the committed ones in handoff/, which are r20's (commit 2b43c1a), and ``git status handoff/``
 showed no change: the views of the second clean build are byte for byte those of r20.
+
+Sign-off
+========
+
+``signoff run signoff/icefall_sync.toml --record --out build/signoff/icefall_sync -j 7`` on r22's
+final database (commit 0dfeaba's configuration; 47 min 7 s, beside r23's record run) ended:
+
+::
+
+   SIGNOFF PASS icefall_sync: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+rebuilt passed 10 of 10 (the committed views equal r22's). Setup +33.5 / +305.3 / +347.3 ps at SS
+(acquire / track / shift), hold +22.9 ps at SS and +2.2 ps at FF: each figure equals r20's. Other
+figures: clock-pin slew 50.2 ps at TT, IR drop 1.56% on VDD and 1.42% on VSS, power 91.0 mW at TT,
+0 router violations, 0 of 137,746 nets open, 24,330 DRC markers in the 15 rules that stock blocks
+break (not judged), 7,927 crossings, 26 exceptions on 1,380 endpoints, gatesim 24 of 24, coverage
+99.5% of lines and 99.1% of branches, mutants 28 of 30 and 20 of 20 (survivors 24 and 26). The
+run wrote runs/signoff.csv's ``icefall_sync`` rows (commit 1f6e037); of the earlier rows, the
+power (91.4 mW) and the synthesized cell count (122,098) were r18's.
+
+The project's own checks were not run on r22's database; release 1.1's (r23) were.

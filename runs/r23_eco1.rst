@@ -63,3 +63,59 @@ clk_core list also held 1.0 endpoints (``u_sync_ctrl.settle_count[4]/SI`` -15.6 
 scan link (``u_apb_regs.falsedet_count[8]/SI`` -13.6 ps). The round changed no cell; why its
 repair left the new link was not traced. On the routed and extracted wires the same mode and
 corner read +2.3 ps with no miss.
+
+Sign-off
+========
+
+Record run, whole configuration (45 min 47 s): ``SIGNOFF PASS icefall_sync_eco1: 30 passed; not
+applicable: antenna, levels, faults, record``. It wrote the ``icefall_sync_eco1`` rows of
+runs/signoff.csv, committed as 1f6e037.
+
+Release run on 1f6e037 in the workspace, ``-j 14`` (55 min 5 s):
+
+::
+
+   SIGNOFF PASS icefall_sync_eco1: 32 passed; not applicable: antenna, levels
+
+lock 2 of 2 (compared with the lock), rebuilt 10 of 10 (handoff/eco1/), frozen 5 of 5 (ports,
+pins, pin order, outline and placement: 0 changes), goals 5 of 5 (``cells_moved`` 0,
+``cells_removed`` 0), equiv 6 of 6 (77 of 77 outputs and 19,869 of 19,869 registers equal to the
+patched RTL's synthesis, with ``scan_en`` and ``scan_mode`` at 0), rtl 7 of 7, gatesim 24 of 24
+(rate switch among them, on the synthesized and the final netlist), coverage 99.5% of lines and
+99.1% of branches, mutants 28 of 30 and 20 of 20 (survivors 24 and 26, as in release 1.0; a scratch
+run before the FIFO-reset case of the apb run had survivor 4 too), faults 6 of 6, record 17 of 17.
+Slack in ps:
+
+.. table:: r23 release sign-off slack, ps
+
+   ========  =========  ========  =========  ========  =========  ========
+   Mode      Setup SS   Hold SS   Setup TT   Hold TT   Setup FF   Hold FF
+   ========  =========  ========  =========  ========  =========  ========
+   acquire   +21.5      +23.8     +151.8     +12.3     +197.3     +2.3
+   track     +177.9     +23.8     +354.5     +12.3     +379.1     +2.3
+   shift     +177.9     +23.8     +439.8     +12.3     +585.2     +2.3
+   ========  =========  ========  =========  ========  =========  ========
+
+The worst setup path at SS in acquire is a 1.0 path, ``u_reset_core.chain[1]`` to
+``u_preamble_det.state[1]`` (+21.5 ps; +33.5 ps was r22's worst, on another path); the core reset's
+net is one of the 68 tapped 1.0 nets. Track and shift at SS are bound by a new path,
+``u_reg_cdc.wdata_hold[9]`` to ``u_apb_regs.falsedet_count[9]`` (+177.9 ps).
+
+Own checks
+==========
+
+``make -k eco1-own-checks THREADS=1`` on r23's final database, exit 0:
+
+::
+
+   FLOORPLAN CHECK PASS: 1114 checks
+   CLOCK acquire clk_core slow leaves 18713  mean 314.6  max 357.8 (target 420)  skew  54.2 (target 80)  ok
+   CLOCK acquire clk_core fast leaves 18713  mean 221.9  max 258.6 (target 420)  skew  45.5 (target 80)  ok
+   CLOCK track   clk_core slow leaves 18713  mean 335.7  max 380.9 (target 420)  skew  54.2 (target 80)  ok
+   SLVT share 3.4% (limit 32%)          (cells 138331, SLVT 4644, LVT 121859, RVT 11828)
+   reset_x: 36 passed, 0 failed
+   scan shift: 8 passed, 0 failed       (chain 6: depth 2495, inverted)
+   MODEL CHECK PASS: 6 of 6 runs passed, 2244 values compared, 0 beyond 5 ps, 0 on one side only, 0 ports missing
+
+Every other clock-report line is within its target (``clk_adc`` 113.7 ps, skew 60.2 ps at SS).
+The layout picture of r23 was not made this session (``make eco1-picture``).

@@ -9,6 +9,8 @@ clock (SS, 0.63 V, 100 C), with three modes: `acquire`, `track` and `shift`.
 
 ![Final database of run r20 (flow/layout_picture.tcl)](runs/layout.png)
 
+**Release 1.1** is commit 1f6e037: the false-detection ECO on release 1.0's routed database,
+whose release run r23 ended `SIGNOFF PASS icefall_sync_eco1: 32 passed` (see Release 1.1).
 **Release 1.0** is commit 445aef3: its release sign-off run, r20, ended `SIGNOFF PASS icefall_sync: 30 passed; not applicable: lock, frozen, antenna, levels` (all three
 modes at SS, TT and FF, with the project's `[[fault]]` entries planted), and the project's own
 checks on the same final database all pass (see Release 1.0 and Status). The specification is
@@ -28,7 +30,9 @@ specification's locked limits hold as the most the block may take.
 The figures below come from run r20 ([runs/r20_release.rst](runs/r20_release.rst)): the release
 sign-off run on commit 445aef3 and the project's own checks on the same final database, built from
 a clean checkout on an empty build folder (see Release 1.0). runs/signoff.csv is the sign-off
-record; its setup and hold slack are r20's and its other figures r18's. The hand-off views in
+record; its `icefall_sync` rows come from run r22's whole `--record` run (commit 1f6e037) on the
+second clean build of the same stages, whose slack equals r20's, and its `icefall_sync_eco1` rows
+from run r23's. The hand-off views in
 handoff/ come from r20's final database.
 
 | Target | Specification | Measured | Run |
@@ -83,6 +87,57 @@ The record of the run is [runs/r20_release.rst](runs/r20_release.rst). The hand-
 handoff/ are r20's, and the release run's `rebuilt` check holds them equal to the build. What
 stays open is listed under Status.
 
+## Release 1.1
+
+**Release 1.1** is commit 1f6e037: the false-detection ECO (`FALSEDET` at 0x030, `ID` 0x1CEF0002;
+specification section 10, interface section 5) on release 1.0's routed database. On it, run r23's
+release sign-off in the project's workspace, `signoff run signoff/icefall_sync_eco1.toml --release
+--out build/signoff/eco1_release -j 14`, ended `SIGNOFF PASS icefall_sync_eco1: 32 passed; not
+applicable: antenna, levels` (55 min): lock compared with the lock (2 of 2), `frozen` 5 of 5,
+`equiv` 6 of 6, `rtl` 7 of 7, goals `cells_moved` 0 and `cells_removed` 0, `rebuilt` 10 of 10,
+faults 6 of 6, record 17 of 17. The record is [runs/r23_eco1.rst](runs/r23_eco1.rst).
+
+How it was built (in the workspace, `build` a link to an empty folder):
+
+1. Run r22, `make gds THREADS=8` on cec21d5 (181 min): release 1.0's database rebuilt from
+   nothing, the second clean build of release 1.0 ([runs/r22_second_build.rst](runs/r22_second_build.rst)).
+2. Run r23, `make eco1-gds THREADS=8` (58 min): the patches of eco/ applied to a copy in
+   build/eco1/src, its synthesis as the equivalence reference, flow/eco1/eco.tcl on r22's
+   build/flow/10_eco.odb, then release 1.0's finish and stream steps. `make eco1-signoff` runs the
+   same from a clean checkout, with the hand-off views, the sign-off command and the own checks.
+3. `make -j3 eco1-handoff THREADS=2` and `make eco1-handoff-views`: the views in handoff/eco1/
+   (0dfeaba). The LEF is byte for byte release 1.0's; the SDC files differ only in the clock
+   arrivals that they carry, and the models in their port timing.
+4. `signoff run signoff/icefall_sync_eco1.toml --record` (whole, SIGNOFF PASS, 30 passed) wrote
+   the `icefall_sync_eco1` rows of runs/signoff.csv (1f6e037), and the release run above followed.
+
+| Target (release 1.1) | Specification | Measured | Run |
+|---|---|---|---|
+| Setup, acquire | 0 ps | +21.5 ps at SS, +151.8 at TT, +197.3 at FF | r23 release |
+| Setup, track | 0 ps | +177.9 ps at SS (a new path, `u_reg_cdc.wdata_hold[9]` to `u_apb_regs.falsedet_count[9]`), +354.5 at TT, +379.1 at FF | r23 release |
+| Setup, shift | 0 ps | +177.9 ps at SS, +439.8 at TT, +585.2 at FF | r23 release |
+| Hold | 0 ps at SS and FF | +23.8 ps at SS, +12.3 at TT, +2.3 at FF in every mode | r23 release |
+| Insertion delay | 420 ps for `clk_core` leaves, 350 ps others | `clk_core` 357.8 ps in acquire, 380.9 ps in track at SS (18,713 leaves, 16 new) | r23 own check |
+| Skew per domain | 80 ps | `clk_core` 54.2 ps at SS, 45.5 ps at FF; `clk_adc` 60.2 ps | r23 own check |
+| Clock-pin slew | 60 ps at TT | 50.2 ps, 0 of 19,863 pins over | r23 release |
+| SLVT share | at most 32% | 3.4% (4,644 of 138,331 cells) | r23 own check |
+| Frozen base | ports, pins, pin order, outline, placement kept; no 1.0 cell moved or removed | 0 changes in each; `cells_moved` 0, `cells_removed` 0 | r23 release |
+| Equivalence | final netlist equal to the patched RTL's synthesis | 77 of 77 outputs, 19,869 of 19,869 registers | r23 release |
+| Scan | every chain shifts | 8 of 8 chains; chain 6 2,495 flops (2,479 in 1.0), inverted | r23 own check |
+| Four-state reset | no unknown after reset | 36 of 36 | r23 own check |
+| Mutants caught | 85% of 30, 70% of 20 in control | 93% and 100% (survivors 24 and 26, as in 1.0) | r23 release |
+| Coverage, lines and branches | 90% | 99.5% and 99.1% of the patched RTL | r23 release |
+| Static IR drop | 3% per rail | 1.56% VDD, 1.44% VSS | r23 release |
+| Power | - | 91.0 mW at TT on the workload | r23 release |
+| Routing and DRC | none | 0 router violations, 0 opens of 138,039 nets; 0 DRC violations judged (24,339 markers in 15 rules that stock blocks break) | r23 release |
+| Gate-level simulation | twelve runs, rate switch among them | 24 of 24 on the synthesized and the final netlist | r23 release |
+| Model check | each port within 5 ps of flat timing | 2,244 figures in 6 of 6 runs, none beyond 5 ps | r23 own check |
+
+The acquire SS setup slack fell from +33.5 to +21.5 ps on a 1.0 path, `u_reset_core.chain[1]` to
+`u_preamble_det.state[1]`: the ECO taps each 1.0 net that new logic reads through one new buffer,
+and the core reset's net is one of them. Its cause was read from the path's endpoints only; the
+delays along it were not compared with r22's.
+
 ## Status
 
 Closed work: the specification, interface, integration notes and review table, the bit-exact
@@ -120,20 +175,33 @@ Closed by r20 and the commits ahead of it:
   2 of 2. CI: `.ci/run` on a clean clone of 2b43c1a with an empty HOME, 9 min 15 s, no failed
   target (the commits after it change the record, the run records and the docs).
 
+Closed by r22 and r23 (issue of release 1.1):
+
+- Second clean build. r22 rebuilt release 1.0 from an empty build folder with no stop (181 min):
+  every stage slack equals r20's, its hand-off views equal the committed r20 views byte for byte,
+  and its whole sign-off run (`--record`, no `--only`) ended `SIGNOFF PASS icefall_sync: 29
+  passed` (frozen, antenna, levels, faults and record not applicable) with setup +33.5 ps and hold
+  +2.2 ps. runs/signoff.csv's `icefall_sync` rows are that run's.
+- The integration notes' pins, stripes, SRAM places (scripts/layout_facts.tcl), IR drop, power,
+  stream slack, exception and crossing counts, DRC and LVS figures are r22's; the wire capacitance
+  of the SPEF files is still r18's and says so. The r20 record lists the worst five setup and hold
+  endpoints, read on r22's database.
+- Release 1.1's release run compared the lock in the workspace (2 of 2).
+
 Open:
 
-- The release build was one clean build with one stop: r20's make was stopped as its ECO stage
-  began and started again on a commit whose only stage change was that stage's script, so every
-  earlier stage came from the first make. No second clean build has been compared with r20's
-  views.
-- The release run ran in a clone outside the workspace, so its lock check had nothing to compare
-  (N/A); the lock check in the workspace passed, as above.
-- runs/signoff.csv holds r20's setup and hold slack and r18's other figures: the sign-off command
-  writes a record only in a run of its own (it refused `--release` with `--record`), and that run
-  was `--only slack`.
-- The integration notes' pin positions, supply straps, IR drop, power, stream slack, exception
-  and crossing counts and SRAM placement name r18 and were not measured again on r20 (same
-  floorplan script and constraints).
+- r20's release run ran in a clone outside the workspace, so its lock check was N/A; release 1.1's
+  ran in the workspace.
+- Release 1.1: the ECO's estimate round in shift at FF read -40.0 ps of hold before routing (a 1.0
+  path at `scan_out[7]`, and -13.6 ps at the new link `u_apb_regs.falsedet_count[8]/SI`) and
+  changed no cell; routed and extracted, the same corner reads +2.3 ps. Why that repair left the
+  new link was not traced. The acquire SS setup loss of 12 ps on the core reset's path is
+  explained above only from its endpoints.
+- Release 1.1's bench: the three meetings of the counted event are held by RTL assertions, and only
+  the FIFO-reset meeting also by a bench case (the apb run); the `ENABLE`-low meeting and the
+  write-in-the-count-cycle meeting rest on assertions alone. Count bits 1 to 7 and 9 to 14 rise
+  only through writes, not through counting. The runs with timeouts have one source of timeouts
+  (the CFO splice).
 - The bench has twelve runs, the most that sign-off takes, so a new check must join an existing
   run. The scan-mode pause raises `scan_mode` inside a packet, which the interface does not
   promise in operation, and the late-ENABLE check leans on the power levels of the `single` case.
