@@ -488,36 +488,105 @@ foreach iterm $hung_clocks root_name $hung_roots {
 # kit's 60: a latch stops where the next driver would stand farther than
 # lockup_lift_um. One level left scan_lockup_7_0's falling edge at 355.8 ps
 # in shift at SS (r10), the latest clk_core leaf, against 350.
+# A net with more than lockup_lift_loads loads would slow the latch's clock
+# pin: r25 lifted scan_lockup_7_0 onto clknet_2_2_0_clk_front_t5, 16 BUFx16f
+# leaf buffers whose driver stood 40.2 um away, and its clock pin had 117.8 ps
+# of slew at TT against 60, while scan_lockup_7_1 and scan_lockup_7_2, on
+# nets of 5 loads 29 um from their drivers, met the limit. Such a latch takes
+# a buffer of its own (lockup_buffer), beside it, driven from the net one
+# level further up, so that the buffer stands in for the tree level it
+# skips; its driver may stand up to lockup_buffer_um away, since only the
+# buffer's input sees that wire. Left on its leaf net (r28's tree),
+# scan_lockup_7_0's falling edge came 45 ps after the rising edge at the
+# flops beside it, mostly in the core clock's OR gate, and took clk_core's
+# skew at SS to 94.9 ps against 80; on a buffer of its own driven from the
+# heavy net itself (r29's tree), it came as late, the buffer taking what the
+# leaf buffer had.
 set lockup_lift_um     50
 set lockup_lift_levels 2
+set lockup_lift_loads  8
+set lockup_buffer      BUFx4_ASAP7_75t_SL
+set lockup_buffer_um   100
+
+# The net above a tree buffer's output net, with its driver's place, or ""
+proc net_above {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} {
+    return ""
+  }
+  set parent [[[$driver getInst] findITerm A] getNet]
+  lassign [driver_location $parent] found px py
+  if {!$found} {
+    return ""
+  }
+  return [list $parent $px $py]
+}
+
+proc input_loads {net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  return $loads
+}
+
 set lifted {}
 set kept {}
 foreach inst [$block getInsts] {
   if {![is_lockup_latch $inst]} continue
+  set name [$inst getName]
   set clock_pin [$inst findITerm CLK]
   lassign [$clock_pin getAvgXY] found lx ly
   set levels 0
   while {$levels < $lockup_lift_levels} {
-    set driver [[$clock_pin getNet] getFirstOutput]
-    if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} break
-    set parent [[[$driver getInst] findITerm A] getNet]
-    lassign [driver_location $parent] found px py
-    if {!$found} {
-      lappend kept "[$inst getName] (a port ahead)"
+    set above [net_above [$clock_pin getNet]]
+    if {$above eq ""} {
+      lappend kept "$name (a port or no tree buffer ahead)"
       break
     }
+    lassign $above parent px py
     set distance [expr {(abs($px - $lx) + abs($py - $ly)) / 1000.0}]
     if {$distance > $lockup_lift_um} {
-      lappend kept "[$inst getName] ([format %.1f $distance] um)"
+      lappend kept "$name ([format %.1f $distance] um)"
+      break
+    }
+    set loads [input_loads $parent]
+    if {$loads > $lockup_lift_loads} {
+      # A buffer of its own, from the net above the heavy one
+      set further [net_above $parent]
+      if {$further eq ""} {
+        lappend kept "$name ($loads loads, no tree buffer above)"
+        break
+      }
+      lassign $further source sx sy
+      set source_distance [expr {(abs($sx - $lx) + abs($sy - $ly)) / 1000.0}]
+      if {$source_distance > $lockup_buffer_um} {
+        lappend kept "$name ($loads loads; the net above them [format %.1f $source_distance] um)"
+        break
+      }
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $lockup_buffer] clkbuf_$name]
+      lassign [$inst getLocation] ix iy
+      $buffer setLocation $ix $iy
+      $buffer setPlacementStatus PLACED
+      set net [odb::dbNet_create $block clknet_$name]
+      $net setSigType CLOCK
+      [$buffer findITerm A] connect $source
+      [$buffer findITerm Y] connect $net
+      $clock_pin disconnect
+      $clock_pin connect $net
+      incr levels 2
+      lappend kept "$name (on its own [$buffer getName] from [$source getName], [format %.1f $source_distance] um, past [$parent getName]: $loads loads)"
       break
     }
     $clock_pin disconnect
     $clock_pin connect $parent
     incr levels
   }
-  lappend lifted "[$inst getName] $levels"
+  lappend lifted "$name $levels"
 }
-puts "Lockup latches, levels lifted: [join $lifted {, }]; stopped where the next driver stood too far or was a port: [join $kept {, }]"
+puts "Lockup latches, levels lifted: [join $lifted {, }]; stopped or given a buffer of their own: [join $kept {, }]"
 
 # =============================================================================
 # SLVT clock path
