@@ -65,10 +65,15 @@ proc clock_root {net} {
   return [set ::known_roots($name) $root]
 }
 
-# The next scan stage on a net, through the buffers that repair inserted
+# The next scan stage on a net, through the buffers that repair inserted.
+# A scan input can hang deep in a functional net's buffer tree: in r30,
+# chain 2's link from u_golay_corr.g_stage[5].valid_q, an enable with a
+# wide fanout, reaches the next flop's SI through 8 buffers, one more than
+# the first bound of 8 nets let the walk pass. The bound only stops the
+# walk; a chain that does not close still fails.
 proc next_stage {net out_bterm} {
   set nets [list $net]
-  for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
+  for {set depth 0} {$depth < 16 && [llength $nets]} {incr depth} {
     set further {}
     foreach net $nets {
       foreach bterm [$net getBTerms] {
