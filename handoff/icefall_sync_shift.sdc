@@ -29,35 +29,35 @@ switch -- $::handoff_corner {
   ss {
     # clk_core: budgets of the inputs scan_in* scan_en scan_mode rst_n
     # adc_rst_n presetn and outputs scan_out* sym_clk, from
-    # u_golay_corr.g_stage[6].g_line.line[13][26]/CLK (mean arrival from the
-    # port 314.0)
-    set clock_early(clk_core)  235.9
-    set clock_late(clk_core)   279.4
+    # u_timing_est.snapshot[6][1]/CLK (mean arrival from the port 308.8)
+    set clock_early(clk_core)  231.5
+    set clock_late(clk_core)   273.4
     # clk_adc: budgets of the inputs adc_data* adc_valid, from
-    # u_adc_fifo.store[5][29]/CLK (mean arrival from the port 99.6)
-    set clock_early(clk_adc)    90.4
-    set clock_late(clk_adc)    108.8
+    # u_adc_fifo.store[2][14]/CLK (mean arrival from the port 95.5)
+    set clock_early(clk_adc)    86.6
+    set clock_late(clk_adc)    104.5
     # pclk: budgets of the inputs paddr* psel penable pwrite pwdata* and
-    # outputs prdata* pready pslverr, from u_reg_cdc.prdata[18]/CLK (mean
-    # arrival from the port 56.1)
-    set clock_early(pclk)       50.7
-    set clock_late(pclk)        61.4
+    # outputs prdata* pready pslverr, from u_reg_cdc.prdata[3]/CLK (mean
+    # arrival from the port 84.4)
+    set clock_early(pclk)       77.6
+    set clock_late(pclk)        91.3
   }
   ff {
     # clk_core: budgets of the inputs scan_in* scan_en scan_mode rst_n
     # adc_rst_n presetn and outputs scan_out* sym_clk, from
-    # u_chip_buffer.slot_data[34]/CLK (mean arrival from the port 221.1)
-    set clock_early(clk_core)  171.9
-    set clock_late(clk_core)   201.8
+    # u_chan_est.g_bank[0].entry_re[0][16]/CLK (mean arrival from the port
+    # 216.7)
+    set clock_early(clk_core)  167.4
+    set clock_late(clk_core)   197.2
     # clk_adc: budgets of the inputs adc_data* adc_valid, from
-    # u_adc_fifo.store[2][7]/CLK (mean arrival from the port 65.3)
-    set clock_early(clk_adc)    59.7
-    set clock_late(clk_adc)     70.9
+    # u_adc_fifo.store[11][35]/CLK (mean arrival from the port 62.1)
+    set clock_early(clk_adc)    56.8
+    set clock_late(clk_adc)     67.3
     # pclk: budgets of the inputs paddr* psel penable pwrite pwdata* and
-    # outputs prdata* pready pslverr, from u_reg_cdc.wdata_hold[4]/CLK (mean
-    # arrival from the port 36.8)
-    set clock_early(pclk)       33.6
-    set clock_late(pclk)        40.0
+    # outputs prdata* pready pslverr, from u_reg_cdc.addr_hold[9]/CLK (mean
+    # arrival from the port 55.2)
+    set clock_early(pclk)       51.2
+    set clock_late(pclk)        59.3
   }
   default {
     error "handoff_corner is $::handoff_corner, not ss or ff"
@@ -102,9 +102,11 @@ set_clock_uncertainty -setup 300 [get_clocks sym_clk]
 # =============================================================================
 
 # The ADC and APB registers have no scan mux, so the tester drives their
-# clock pins with the scan clock's waveform. clk_fast, driven alike, reaches
-# only the divider's gate, since scan_mode closes the fast gate and turns
-# both control muxes to scan_clk.
+# clock pins with the scan clock's waveform. A capture cycle pulses
+# scan_clk, clk_adc and pclk each in a tester cycle of its own, which is why
+# the crossings keep no hold check here either (crossings.sdc). clk_fast,
+# driven alike, reaches only the divider's gate, since scan_mode closes the
+# fast gate and turns both control muxes to scan_clk.
 create_clock -name clk_fast -period 10000 [get_ports clk_fast]
 create_clock -name clk_adc  -period 10000 [get_ports clk_adc]
 create_clock -name pclk     -period 10000 [get_ports pclk]
@@ -200,10 +202,13 @@ set_output_delay -clock clk_core -min [expr {0 - $clock_early(clk_core)}]      [
 # From flow/constraints/crossings.sdc: clock-domain crossings, the same in every mode
 # #############################################################################
 #
-# In shift the tester drives clk_adc, pclk and scan_clk as clocks of their
-# own, so a capture across these crossings is as unpredictable as in
-# functional use and the same bounds stand in for their hold checks. The
-# scan path between domains goes through the lockup latches and is timed.
+# In shift mode the tester shifts with one waveform on scan_clk, clk_adc and
+# pclk, and a capture cycle (scan_en low) pulses scan_clk, clk_adc and pclk
+# each in a tester cycle of its own (integration notes, section 5.2). No
+# crossing then transfers on one edge: the receiving clock's last edge came
+# before the launch, and its next one comes a tester cycle after it, so the
+# same bounds stand in for the hold checks in every mode. The scan path
+# between domains goes through the lockup latches and is timed.
 
 # =============================================================================
 # ADC FIFO crossings (clk_adc and clk_core)
@@ -245,8 +250,12 @@ set acknowledge_sync [get_cells u_reg_cdc.u_acknowledge_sync.meta]
 set_max_delay 1000 -ignore_clock_latency -from $acknowledge -to $acknowledge_sync
 set_false_path -hold -from $acknowledge -to $acknowledge_sync
 
-# Address, data and answer are held from before the level that announces them
-# until after its acknowledge, so they are stable whenever they are sampled.
+# Address, direction and data are loaded on the pclk edge that raises the
+# request and held until its acknowledge has returned. They reach the core
+# within the bound below, as the request reaches its synchronizer, and the
+# core first reads them two core edges after the edge that can first take
+# the request, so they are stable whenever they are sampled. The APB reset
+# stops their load and clears the request on one pclk edge.
 set held_request [get_cells {u_reg_cdc.addr_hold* u_reg_cdc.write_hold u_reg_cdc.wdata_hold*}]
 set_max_delay 1000 -ignore_clock_latency -from $held_request -to [get_clocks clk_core]
 set_false_path -hold -from $held_request -to [get_clocks clk_core]
