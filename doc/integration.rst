@@ -15,7 +15,8 @@ figures of release 1.0 are those of run r20 (runs/r20_release.rst), the clean bu
 sign-off of release 1.0 (commit 445aef3, section 11). The pin, supply, power, stream, exception,
 crossing and SRAM figures are those of run r22 (runs/r22_second_build.rst), the second clean build
 of release 1.0, whose sign-off slack and hand-off views equal r20's. Release 1.1's figures name run
-r23 (runs/r23_eco1.rst, section 12). The bench figures of the rate switch name
+r23 (runs/r23_eco1.rst, section 12), and release 1.2's run r30 (runs/r30_release12.rst, section
+13). The bench figures of the rate switch name
 their own run, and figures without a run are design values of the flow's settings and
 constraints.
 
@@ -664,7 +665,8 @@ at chip level.
 ``make handoff`` writes the hand-off views of the final database into build/flow/handoff/ and
 checks each view as it is written. ``make handoff-views`` copies the LEF, the Liberty models and the
 SDC into handoff/ of the repository, so that they can be read without a build. The committed
-copies come from r20's final database (``make -j6 handoff THREADS=2``, 6 min 9 s), and the sign-off
+copies come from r30's final database (release 1.2, section 13; release 1.0's came from r20's, and
+release 1.1's are in handoff/eco1/), and the sign-off
 configuration's ``[[rebuilt]]`` entries hold each of them equal to the one built from the final
 database. ``make signoff`` builds the views ahead of the sign-off run. The files are listed below.
 
@@ -746,8 +748,8 @@ inside the block. In track the models count from every ``clk_fast`` edge while t
 on one edge in two, so a chip's setup check against a track ``sym_clk`` is one fast period too
 tight unless the chip adds a multicycle path. Hold is not affected.
 
-The models in handoff/ are those of r20's final database (commit 2b43c1a), and the model check
-passes on them (section 9.3).
+The models in handoff/ are those of r30's final database (release 1.2, commit 4e221f8), and the
+model check passes on them (section 13); the figures of section 9.3 are release 1.0's.
 
 9.3 Model check
 ---------------
@@ -814,7 +816,7 @@ build folder with no stop, gave the same slack in every mode and corner and hand
 r20's byte for byte, and its whole sign-off run (``--record``) ended SIGNOFF PASS with 29 checks
 passed; runs/signoff.csv's ``icefall_sync`` rows are that run's (runs/r22_second_build.rst). The
 figures of sections 2, 3, 4.3, 6 and 7 are r22's, but for the SPEF wire capacitance of section 8,
-which is r18's. Release 1.1 is section 12, and release 1.2, not yet signed off, section 13.
+which is r18's. Release 1.1 is section 12, and release 1.2 section 13.
 The open items are the following:
 
 - Lock. r20's release run ran in a clone outside the project's workspace, so its lock check had
@@ -878,10 +880,12 @@ crossings lie under the configuration's entries (7,927 in r22; the new registers
 ===============
 
 Release 1.2 is revision 2 of the block (``ID`` 0x1CEF0002, ``FALSEDET`` at 0x030, as in release
-1.1) with four RTL repairs and two constraint repairs, laid out anew from the RTL. It is not signed
-off: its first layout, run r25 (runs/r25_release12.rst), ended its sign-off with two misses (the
-die 0.33% over the locked outline, and one lockup latch's clock-pin slew), so handoff/ keeps
-release 1.0's views and handoff/eco1/ release 1.1's. What changes for the integrator, once it is:
+1.1) with four RTL repairs and two constraint repairs, laid out anew from the RTL in run r30
+(runs/r30_release12.rst; RTL of commit d3b6e89, flow of commit dda113d). Its whole sign-off run
+(``signoff run signoff/icefall_sync.toml --record``) ended SIGNOFF PASS with 29 checks passed
+(frozen, antenna, levels, faults and record not applicable), in all three modes at SS, TT and FF,
+and handoff/ holds its views (commit 4e221f8); handoff/eco1/ keeps release 1.1's. What changes for
+the integrator:
 
 - Stream. ``sym_end`` ends a packet on the edge that carries it. ``sym_valid`` is low from the next
   edge on, so a decoder that ends a packet and stays ready receives no symbol of it, and a limit on
@@ -891,7 +895,32 @@ release 1.0's views and handoff/eco1/ release 1.1's. What changes for the integr
   ``pclk`` edge, two cycles after it falls, and the first access after its release takes up to 6
   extra wait states (section 4.4).
 - Scan. A capture cycle pulses ``scan_clk``, ``clk_adc`` and ``pclk`` each in a tester cycle of its
-  own (section 5.2).
-- ``clk_adc``. Acquire and track time it at 2.02 ns (section 4.1); r25 met it.
-- Outline. The floorplan keeps release 1.0's outline, die 248.13 x 166.86 um, from commit b849a1c
-  on; r25's die, sized before that commit, was 248.56 x 167.13 um, and its pins moved with it.
+  own (section 5.2). The chains hold 2,481 flops each in chains 0 to 6 (inverting) and 2,480 in
+  chain 7, and the scan shift simulation passes through all eight chains of r30's final netlist.
+- ``clk_adc``. Acquire and track time it at 2.02 ns (section 4.1), and r30 meets it.
+- Layout and pins. The outline is release 1.0's, die 248.13 x 166.86 um (41,403 um2), and the LEF
+  in handoff/ equals release 1.0's byte for byte. scripts/layout_facts.tcl lists for r30 the pin
+  positions, supply stripes and SRAM places that sections 2, 3.1 and 7 give for r22.
+- Timing views. The Liberty models and the SDC files in handoff/ come from r30's final database
+  (``make -j6 handoff THREADS=2``). The SDC files carry r30's clock arrivals, at SS and FF:
+  ``clk_core`` 231.5 to 273.4 and 167.4 to 197.2 ps, ``clk_adc`` 86.6 to 104.5 and 56.8 to 67.3
+  ps, ``pclk`` 77.6 to 91.3 and 51.2 to 59.3 ps. The model check passes on them in every mode at
+  both corners (2,244 figures, none beyond 5 ps, the largest +2.55 ps).
+
+.. table:: Sign-off slack, r30 record run, ps
+
+   ========  =========  ========  =========  ========  =========  ========
+   Mode      Setup SS   Hold SS   Setup TT   Hold TT   Setup FF   Hold FF
+   ========  =========  ========  =========  ========  =========  ========
+   acquire   +32.2      +26.3     +176.0     +14.5     +239.4     +5.7
+   track     +239.3     +26.3     +333.5     +14.5     +361.3     +5.7
+   shift     +239.3     +26.3     +481.5     +14.5     +614.9     +5.7
+   ========  =========  ========  =========  ========  =========  ========
+
+The clock report on r30's final database (extracted) is within its targets on every line:
+``clk_core`` 18,713 leaves, at most 372.3 ps in acquire and 395.2 ps in track at SS, skew 67.2 ps
+at SS and 56.1 ps at FF; ``clk_adc`` skew 32.8 ps and ``pclk`` 54.2 ps at SS. The clock-pin slew
+at TT is at most 40.2 ps. The lockup latches whose next net up drives many leaf buffers each have a
+clock buffer of their own (``clkbuf_scan_lockup_7_0``, ``clkbuf_scan_lockup_7_1``). IR drop is
+1.71% (12.0 mV) on the worst rail, power 91.0 mW at TT on the workload, and 8,343 crossings lie
+under the configuration's entries (8,407 in r23).

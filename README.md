@@ -7,22 +7,20 @@ the channel and the symbol timing, and despreads the header and data into 8-bit 
 symbols on a valid/ready stream. It is one flat block, `icefall_sync`, in ASAP7 at a 1.0 GHz core
 clock (SS, 0.63 V, 100 C), with three modes: `acquire`, `track` and `shift`.
 
-![Final database of run r20 (flow/layout_picture.tcl)](runs/layout.png)
+![Final database of run r30, release 1.2 (flow/layout_picture.tcl)](runs/layout.png)
 
-**Release 1.2 is not signed off.** It is release 1.1's logic with four RTL repairs and two
-constraint repairs, laid out anew from the RTL (see Release 1.2). Its first layout, run r25 (RTL of
-commit 321f390, flow of commit de7c2ef), routed clean and met timing in every mode, but its whole
-sign-off run ended `SIGNOFF FAIL icefall_sync: 27 passed; failed: clocks, goals`: the die is 0.33%
-over the locked outline, and one lockup latch's clock pin has 117.8 ps of slew at TT against 60.
-Both stand in signoff/pending. Commit b849a1c holds the floorplan at the freeze outline, which no
-layout has yet finished. The signed-off releases are 1.1 and 1.0; handoff/ holds release 1.0's
-views and handoff/eco1/ release 1.1's, and the Targets table below is release 1.0's.
+**Release 1.2** is commit 4e221f8: release 1.1's logic with four RTL repairs and two constraint
+repairs, laid out anew from the RTL in run r30 (RTL of commit d3b6e89, flow of commit dda113d). Its
+whole sign-off run, `signoff run signoff/icefall_sync.toml -D build=build/flow --record -j 13`,
+ended `SIGNOFF PASS icefall_sync: 29 passed; not applicable: frozen, antenna, levels, faults, record`, and the project's own checks on the same final database all pass (see Release 1.2
+and [runs/r30_release12.rst](runs/r30_release12.rst)). handoff/ holds release 1.2's views, from
+r30's final database; handoff/eco1/ keeps release 1.1's.
 
 **Release 1.1** is commit 1f6e037: the false-detection ECO on release 1.0's routed database,
 whose release run r23 ended `SIGNOFF PASS icefall_sync_eco1: 32 passed` (see Release 1.1).
 **Release 1.0** is commit 445aef3: its release sign-off run, r20, ended `SIGNOFF PASS icefall_sync: 30 passed; not applicable: lock, frozen, antenna, levels` (all three
 modes at SS, TT and FF, with the project's `[[fault]]` entries planted), and the project's own
-checks on the same final database all pass (see Release 1.0 and Status). The specification is
+checks on the same final database all passed (see Release 1.0 and Status). The specification is
 [doc/plan.rst](doc/plan.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst),
 the integration notes are [doc/integration.rst](doc/integration.rst) and the review table is
 [doc/design_review.rst](doc/design_review.rst).
@@ -40,13 +38,70 @@ specification's locked limits hold as the most the block may take.
 
 ## Targets
 
-The figures below come from run r20 ([runs/r20_release.rst](runs/r20_release.rst)): the release
-sign-off run on commit 445aef3 and the project's own checks on the same final database, built from
-a clean checkout on an empty build folder (see Release 1.0). runs/signoff.csv is the sign-off
-record; its `icefall_sync` rows come from run r22's whole `--record` run (commit 1f6e037) on the
-second clean build of the same stages, whose slack equals r20's, and its `icefall_sync_eco1` rows
-from run r23's. The hand-off views in
-handoff/ come from r20's final database.
+The figures below are release 1.2's, from run r30 ([runs/r30_release12.rst](runs/r30_release12.rst)):
+its whole sign-off run (`--record`) on commit 4e221f8 and the project's own checks (`make -k
+own-checks`) on the same final database, built by `make gds THREADS=8` with the flow of commit
+dda113d and the RTL of commit d3b6e89. runs/signoff.csv's `icefall_sync` rows are that run's, and
+its `icefall_sync_eco1` rows release 1.1's (run r23). The hand-off views in handoff/ come from r30's
+final database. Release 1.0's and release 1.1's figures are under their sections.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Setup, acquire | 0 ps at sign-off | +32.2 ps at SS, +176.0 at TT, +239.4 at FF | r30 sign-off |
+| Setup, track | 0 ps | +239.3 ps at SS, +333.5 at TT, +361.3 at FF | r30 sign-off |
+| Setup, shift | 0 ps | +239.3 ps at SS, +481.5 at TT, +614.9 at FF | r30 sign-off |
+| Hold | 0 ps at SS and FF | +26.3 ps at SS, +14.5 at TT, +5.7 at FF in every mode | r30 sign-off |
+| `clk_adc` | timed at 2.02 ns (495 MHz) in acquire and track | met, in the setup figures above | r30 sign-off |
+| Insertion delay | 350 ps; 420 ps for `clk_core` leaves (through the core clock's mux, in every mode) | `clk_core` max 372.3 ps in acquire, 395.2 ps in track, 370.8 ps in shift at SS (extracted); every other clock under 125 ps | r30 own check |
+| Skew per domain, rate modes | 80 ps | `clk_core` 67.2 ps at SS, 56.1 ps at FF; every other clock at most 54.2 ps (`pclk`) | r30 own check |
+| Clock-pin slew | 60 ps at TT (kit limit) | 40.2 ps at `u_reg_cdc.addr_hold[6]/CLK`, 0 of 19,865 clock pins over | r30 sign-off |
+| SLVT share | at most 32% of cells | 3.9% (5,416 of 137,513 cells) | r30 own check |
+| Utilization at floorplan | 53% | 53.1% (62.4% final) | r30 own check |
+| Outline | 3:2, die at most 41,403 um2 | core 243.81 x 162.54 um, die 248.13 x 166.86 um (41,403 um2) | r30 sign-off |
+| Placed cells | about 50,000 (the requirements' estimate) | 137,513 final (fill and taps aside), 122,455 synthesized; the estimate is corrected in the specification (Size): every unit takes four chips a cycle, so its arithmetic is built four times, and the kit's flops and small cells add the rest | r30 sign-off |
+| `CHEST_TAPS` | 48 to 80, nearest 50,000 cells | 48 | r01, r02 |
+| Track cycles per 1,000 groups | at most 1,000 | 1,000 | r30 sign-off (bench `test=workload`) |
+| FIFO overflows | 0 | 0 | r30 sign-off (bench `test=workload`) |
+| Rate switch | within 16 `clk_fast` cycles | longest `sym_clk` interval 8 ns to track, 4 ns back (clock stopped 7.5 and 3.5 ns) on RTL (bench `test=rate_switch`, r11); the same run passes in gate-level simulation of the synthesized and the final netlist | r30 sign-off `gatesim` |
+| Mutants caught | 85% of 30, 70% of 20 in control | 93% and 100% (survivors 24 and 26; the clock gate check catches both) | r30 sign-off |
+| Coverage, lines and branches | 90% | 99.5% and 99.1% | r30 sign-off |
+| Global-route overflow | none | none | r30 |
+| Detailed-route violations | none | 0 (route and ECO) | r30 |
+| DRC (kit deck) | none | 0 (the SRAMs are empty cells for assembly) | r30 sign-off |
+| Static IR drop | 3% per rail | 1.71% (12.0 mV), the worst rail (static, over the M9 pins) | r30 sign-off |
+| Power | - | 91.0 mW at TT on the workload (46.2 mW the SRAMs' assumed power) | r30 sign-off |
+| Routing layers | signals M2 to M7, power M8 and M9 | no net above M7; 0 opens and 0 shorts of 137,225 signal nets | r30 sign-off |
+| Scan | every chain shifts | 8 of 8 chains (2,481 flops in chains 0 to 6, inverted; 2,480 in chain 7) | r30 own check |
+| Four-state reset | no unknown after reset | 36 of 36 | r30 own check |
+| Model check | each port within 5 ps of flat timing | 2,244 figures in 6 of 6 mode and corner runs, largest +2.55 ps | r30 own check |
+
+`icefall_sync` is the only level, so its timing is flat.
+
+## Release 1.0
+
+Release 1.0 is commit 445aef3. On it, run r20's release sign-off (`signoff run
+signoff/icefall_sync.toml -D build=build/flow --release --out build/signoff/icefall_sync -j 8`)
+ended SIGNOFF PASS icefall_sync: 30 passed; not applicable: lock, frozen, antenna, levels. The build it judged came from a clean checkout on an empty build folder:
+
+1. `make build/flow/final.gds build/flow/synth.v THREADS=8` on a fresh clone of commit e7f0a7e
+   whose `build` was a link to an empty folder. It was stopped as its ECO stage began and started
+   again on commit 44e44c7, whose only stage change is the ECO stage's port buffer (commit
+   81934af); the second make took every earlier stage as built. The GDS was written at 18:46.
+2. `make -j6 handoff THREADS=2` (6 min 9 s, every view check passed) and `make handoff-views`,
+   committed as 2b43c1a.
+3. `make signoff THREADS=8 SIGNOFF_FLAGS='--release --record'` on 2b43c1a: the sign-off command
+   refused the two flags together (SIGNOFF ERROR: a release compares its figures with the record,
+   which must be written in a run of its own), and the project's own checks that the same make
+   ran afterwards all passed (below). `signoff run ... --only slack --record` then renewed the
+   record's setup and hold slack from r20 (commit 445aef3; the record's other figures are r18's),
+   and the release run above followed on 445aef3.
+
+The record of the run is [runs/r20_release.rst](runs/r20_release.rst). The hand-off views in
+handoff/ are r20's, and the release run's `rebuilt` check holds them equal to the build. What
+stays open is listed under Status.
+
+Release 1.0's figures, from run r20's release sign-off and the project's own checks on the same
+final database ([runs/r20_release.rst](runs/r20_release.rst)):
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -75,30 +130,6 @@ handoff/ come from r20's final database.
 | Routing layers | signals M2 to M7, power M8 and M9 | no net above M7 | r20 sign-off |
 | Model check | each port within 5 ps of flat timing | 2,244 figures in 6 of 6 mode and corner runs, largest +2.65 ps | r20 own check |
 
-`icefall_sync` is the only level, so its timing is flat.
-
-## Release 1.0
-
-Release 1.0 is commit 445aef3. On it, run r20's release sign-off (`signoff run
-signoff/icefall_sync.toml -D build=build/flow --release --out build/signoff/icefall_sync -j 8`)
-ended SIGNOFF PASS icefall_sync: 30 passed; not applicable: lock, frozen, antenna, levels. The build it judged came from a clean checkout on an empty build folder:
-
-1. `make build/flow/final.gds build/flow/synth.v THREADS=8` on a fresh clone of commit e7f0a7e
-   whose `build` was a link to an empty folder. It was stopped as its ECO stage began and started
-   again on commit 44e44c7, whose only stage change is the ECO stage's port buffer (commit
-   81934af); the second make took every earlier stage as built. The GDS was written at 18:46.
-2. `make -j6 handoff THREADS=2` (6 min 9 s, every view check passed) and `make handoff-views`,
-   committed as 2b43c1a.
-3. `make signoff THREADS=8 SIGNOFF_FLAGS='--release --record'` on 2b43c1a: the sign-off command
-   refused the two flags together (SIGNOFF ERROR: a release compares its figures with the record,
-   which must be written in a run of its own), and the project's own checks that the same make
-   ran afterwards all passed (below). `signoff run ... --only slack --record` then renewed the
-   record's setup and hold slack from r20 (commit 445aef3; the record's other figures are r18's),
-   and the release run above followed on 445aef3.
-
-The record of the run is [runs/r20_release.rst](runs/r20_release.rst). The hand-off views in
-handoff/ are r20's, and the release run's `rebuilt` check holds them equal to the build. What
-stays open is listed under Status.
 
 ## Release 1.2
 
@@ -115,38 +146,32 @@ release 1.1's RTL and passes on the repaired RTL (commit 68dcd5f and the runs it
 | Shift hold on the crossings | the capture protocol pulses `scan_clk`, `clk_adc` and `pclk` each in a tester cycle of its own (integration notes, section 5.2), which the crossings' exception reasons now state | none that fails on release 1.1: its timing is unchanged, the protocol is | - |
 | `clk_adc` at 495 MHz | acquire and track time `clk_adc` at 2.02 ns, with 68.2 ps of setup uncertainty | the layout's sign-off timing | not timed on 1.1's database, which no longer exists |
 
-In run r25's sign-off (commit de7c2ef) the bench passes 18 of 18, gate-level simulation 24 of 24
-on the synthesized and the final netlist (the rate switch among them), equivalence 6 of 6,
-coverage passes and the mutant draw leaves survivors 24 and 26, as before.
+In run r30's sign-off the bench passes 18 of 18, gate-level simulation 24 of 24 on the synthesized
+and the final netlist (the rate switch among them), equivalence 6 of 6, coverage passes and the
+mutant draw leaves survivors 24 and 26, as before.
 
-### Run r25
+### Runs r24 to r30
 
-The record is [runs/r25_release12.rst](runs/r25_release12.rst), and the picture of its final
-database is [runs/layout_r25.png](runs/layout_r25.png). Run r24, on the RTL before commit 321f390,
-was stopped at global routing: `front_closing` was then `state_next == IDLE`, which put both stream
-inputs on the chip buffer's write path (-89.8 ps). r25 ran `make gds THREADS=8`, restarted once
-at global routing after commit de7c2ef, then `make -j3 handoff THREADS=2`, `make handoff-views`,
-`signoff run signoff/icefall_sync.toml -D build=build/flow --record -j 13` and `make -k
-own-checks`. Its figures:
+Run r24, on the RTL before commit 321f390, was stopped at global routing: `front_closing` was then
+`state_next == IDLE`, which put both stream inputs on the chip buffer's write path (-89.8 ps). Run
+r25 routed clean and met timing in every mode, but its whole sign-off run ended `SIGNOFF FAIL
+icefall_sync: 27 passed; failed: clocks, goals`: its die was 41,542 um2 against the locked 41,403
+(its floorplan sized the core from the larger synthesized area), and `scan_lockup_7_0`'s clock pin
+had 117.8 ps of slew at TT against 60, on a branch net of 16 leaf buffers onto which the tree stage
+had lifted it ([runs/r25_release12.rst](runs/r25_release12.rst), picture
+[runs/layout_r25.png](runs/layout_r25.png)). Commit b849a1c holds the core at the freeze outline.
+Run r26 read -84.2 ps of setup at global routing on the paths from the stream ports into
+`replay_chip` and `sync_report`, which commit d3b6e89 takes away. Run r27 ended at a stop of the
+machine; its tree had the same lift as r25's. Runs r28 and r29 tried two bounds on the lift and were
+stopped after their trees: left on its leaf, or on a buffer of its own from the heavy net, the latch's
+falling edge came late enough to take `clk_core`'s skew to 94.9 and 97.2 ps at SS. Commit dda113d
+gives such a latch a buffer of its own from the net one level further up.
 
-| Target | Specification | r25 |
-|---|---|---|
-| Setup, acquire | 0 ps | +13.0 ps at SS, +124.9 at TT, +183.3 at FF |
-| Setup, track | 0 ps | +231.1 ps at SS, +351.6 at TT, +380.0 at FF |
-| Setup, shift | 0 ps | +252.9 ps at SS, +484.2 at TT, +610.4 at FF |
-| Hold | 0 ps at SS and FF | +24.0 ps at SS, +13.6 at TT, +2.3 at FF in every mode |
-| `clk_adc` | timed at 2.02 ns (495 MHz) in acquire and track | met (slack 66 of 66 items) |
-| Clock-pin slew | 60 ps at TT | **117.8 ps at `scan_lockup_7_0/CLK`**, 1 of 19,865 pins over (miss) |
-| Skew per domain | 80 ps | **`clk_core` 84.9 ps at SS** (miss), 69.5 ps at FF; insertion 391.3 ps in acquire, 414.5 ps in track (420) |
-| Die | at most 41,403 um2 | **41,542 um2** (248.56 x 167.13 um, miss) |
-| SLVT share | at most 32% | 3.0% (4,177 of 137,755 cells) |
-| Static IR drop, power | 3% | 1.76% (12.3 mV); 91.4 mW at TT on the workload |
-| Routing, DRC, LVS | none | 0 router violations; drc, lvs and routing pass |
-| Scan, reset, models | every chain shifts; no unknown after reset; 5 ps | 8 of 8 chains; 36 of 36; 2,244 figures, none beyond 5 ps |
-
-The hand-off views of r25 passed their own checks and sign-off's `rebuilt` check, but were not
-committed, and the record figures that the run wrote were not committed either: both wait for a
-layout that passes.
+Run r30 ran `make gds THREADS=8` on commit dda113d (3 h 9 min from the tree stage on), then `make
+-j6 handoff THREADS=2` (every view check passed), `make handoff-views`, `signoff run
+signoff/icefall_sync.toml -D build=build/flow --record --out build/signoff/icefall_sync -j 13` and
+`make -k own-checks THREADS=1`. The record is [runs/r30_release12.rst](runs/r30_release12.rst);
+its figures are the Targets table above.
 
 ## Release 1.1
 
@@ -251,38 +276,44 @@ Closed by r22 and r23 (issue of release 1.1):
   endpoints, read on r22's database.
 - Release 1.1's release run compared the lock in the workspace (2 of 2).
 
-Closed by the release 1.2 work (runs r24 and r25):
+Closed by the release 1.2 work (runs r24 to r30):
 
 - The four RTL repairs and their bench checks, each failing on release 1.1's RTL (table under
   Release 1.2); the held-request exception's reason; the shift capture protocol in the
-  integration notes and the constraints; `clk_adc` timed at 2.02 ns, and met in r25.
+  integration notes and the constraints; `clk_adc` timed at 2.02 ns, and met in r30.
 - The documents' eleven corrections (interface sections 2 to 6, specification sections 2.1, 3.1,
   3.4 to 3.6, 4.1 and 6, integration notes sections 4.4 and 4.5).
 - Release 1.1's ECO rules left the Makefile and CI; flow/eco1/, eco/ and
   signoff/icefall_sync_eco1.toml stay and run at commit c0f005d.
+- The layout: run r30's whole sign-off run ended `SIGNOFF PASS icefall_sync: 29 passed` in all
+  three modes at SS, TT and FF (Targets). r25's two misses pass there: the die is 41,403 um2 (the
+  freeze outline of commit b849a1c), and the clock-pin slew is at most 40.2 ps at TT, with each
+  lockup latch that would sit on a heavy net on a buffer of its own (commit dda113d). signoff/pending
+  is empty. The project's own checks on r30's final database pass: the floorplan and scan check
+  (1,114 checks, and the pin bad input refused), the clock report within its targets on every line
+  (`clk_core` skew 67.2 ps at SS), SLVT 3.9%, four-state reset 36 of 36, scan shift 8 of 8, model
+  check 6 of 6. The hand-off views in handoff/ are r30's (`check_sdc: PASS`; the LEF equals
+  release 1.0's).
+- The floorplan and scan check first failed on r30 (chain 2 read 64 flops): its walk from one scan
+  stage to the next stopped after 7 buffers, and chain 2's link from
+  `u_golay_corr.g_stage[5].valid_q`, a wide-fanout enable whose net repair buffered in a tree,
+  passes 8. Commit 16db5af lets the walk pass 15; the scan shift simulation had passed the same
+  chain (8 of 8).
 - CI: `.ci/run` on clean clones of commits 321f390, ad38155 and d3b6e89 with an empty HOME passed
-  (10 min 50 s, 8 min 34 s and 10 min 40 s); the commits after d3b6e89 change documents and the
-  run record.
+  (10 min 50 s, 8 min 34 s and 10 min 40 s). Commit 16db5af changes the floorplan and scan check that CI runs; the commits after it change the views, the record and documents.
 
 Open:
 
-- Release 1.2 is not signed off. r25's die is 41,542 um2 against the locked 41,403 (its
-  floorplan sized the core from the larger synthesized area), and `scan_lockup_7_0`'s clock pin
-  has 117.8 ps of slew at TT against 60; both are in signoff/pending. r25's `clk_core` skew at SS
-  is 84.9 ps against the own target of 80. The floorplan now keeps the freeze outline (commit
-  b849a1c, tried to detailed placement only). The latch was lifted by the tree stage onto a
-  branch net that drives 16 leaf buffers, about 40 um from that net's driver (the lift rule
-  bounds only the distance); whether the skew miss is the same latch was not checked. A
-  new layout, its record run and its release run remain, and with them the hand-off views of
-  release 1.2. Run r26 (the freeze outline) read -84.2 ps of setup at global routing on the
-  paths from the stream ports into `replay_chip` and `sync_report`, which commit d3b6e89 takes
-  away; run r27 on d3b6e89 had not finished (runs/r25_release12.rst).
 - The shift hold item has no check that fails on release 1.1: the repair is the capture protocol,
   under which the crossings' hold exceptions hold, and the timing that the constraints ask for is
   the same as before. A trial that kept the crossings' hold checks in shift with `clk_adc` and
   `pclk` 1.0 ns after `scan_clk` broke the timing of `scan_en` and the resets (run r24's record).
-- The `clk_adc` item's check (timing at 2.02 ns) was run on r25 only; release 1.1's database no
-  longer exists, so that it fails there was not shown.
+- The `clk_adc` item's check (timing at 2.02 ns) was run on r25 and r30 only; release 1.1's
+  database no longer exists, so that it fails there was not shown.
+- Release 1.2 has no release run (`--release`, which plants the `[[fault]]` entries of the own checks) yet; its whole record run passed.
+- The integration notes' sections 2 to 10 keep the figures of release 1.0's runs (r20, r22); release
+  1.2's figures are in section 13. The pins, supply stripes and SRAM places of r30 equal r22's
+  (scripts/layout_facts.tcl on r30's global-route database).
 - The write-in-time check of the apb run fails on release 1.1 about once in 80 re-enables, not
   once in 30 to 50, and its sequence is fixed at a seed that fails six times; a change to earlier
   steps of that run can move it. The first access after `presetn` meets the 6 extra wait states
