@@ -4,8 +4,8 @@ r25: release 1.2, a new layout of the repaired RTL
 
 Run r25 lays out release 1.2 from the RTL: release 1.1's logic with the false-detection counter in
 rtl/, the four RTL repairs and the two constraint repairs of release 1.2 (README, Release 1.2). It
-follows run r24, which was stopped at global routing. It is the run that the README's Release 1.2
-section and the integration notes' section 13 name.
+follows run r24, which was stopped at global routing. Its sign-off failed on two items; the layout
+that signed off release 1.2 is run r30's (runs/r30_release12.rst).
 
 r24
 ===

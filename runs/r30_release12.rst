@@ -28,7 +28,7 @@ end of a 40 um branch.
 
 Commit dda113d drives the latch's own buffer from the net one level above the heavy one. A trial
 of the tree stage on r29's placement read ``clk_core`` skew 60.0 ps at SS in acquire and shift,
-with a flop as the latest leaf (371.4 ps). r28 and r29 were stopped once their trees had been read.
+with a flop as the latest leaf (371.4 ps). r28 was stopped once its tree had been read, and r29 in its detailed route.
 
 r30
 ===

@@ -54,6 +54,12 @@ Area is the core outline. A dash marks a figure that the stage does not produce.
    r18   2084874    droute    -        -         -        -         0     -            243.8 x 162.5
    r18   2084874    eco       -54.4    -         +4.3     -         0     -            243.8 x 162.5
    r18   2084874    signoff   +9.0     0         +4.3     -         0     137,516      243.8 x 162.5
+   r25   321f390    signoff   +13.0    0         +2.3     -         0     137,755      244.2 x 162.8
+   r30   d3b6e89    tree      0.0      0         +9.4     -         -     -            243.8 x 162.5
+   r30   d3b6e89    groute    +14.1    0         +10.0    0         -     -            243.8 x 162.5
+   r30   d3b6e89    droute    -        -         -        -         0     -            243.8 x 162.5
+   r30   d3b6e89    eco       +32.2    0         -1.6     -         0     -            243.8 x 162.5
+   r30   d3b6e89    signoff   +32.2    0         +5.7     -         0     137,513      243.8 x 162.5
    ===== ========== ========= ======== ========= ======== ========= ===== ============ ==================
 
 Commit is that of the RTL. r03 stopped after the clock tree, before repair, with both corners in
@@ -85,8 +91,13 @@ is the router's markers). r17 resumes r16's build at the pin stage of commit 701
 ``scan_clk`` port buffer); its sign-off row comes from its whole run. r18 is a clean build of
 commit 2084874 (corner pins on their tracks, ``scan_clk``'s buffer in the tree stage, no pin stage)
 in one ``make signoff``; its ECO row is the extracted routed database ahead of repair (FF hold from
-rounds 3 and 4), and its sign-off row comes from its whole run. The records are the files named
-after each run in this folder.
+rounds 3 and 4), and its sign-off row comes from its whole run. r25 is release 1.2's first layout
+(commit 321f390's RTL), whose sign-off failed on the die and one clock-pin slew; r30 is release
+1.2's signed-off layout (commit d3b6e89's RTL, flow of commit dda113d). r30's tree row is after its
+five repair rounds (hold at FF after the acquire hold round), its global-route row after the setup
+session that follows the FF hold sessions, its ECO row the extracted routed database ahead of
+repair (FF hold from round 3), and its sign-off row from its whole run. The placed utilization of
+r25 and r30 was not read (dash). The records are the files named after each run in this folder.
 
 The worst setup and hold of each mode at both corners are given below, in ps, with utilization
 (cells, taps and macros over the core) at floorplan and after placement repair. The r01 placed
@@ -127,4 +138,10 @@ utilization was measured on a repeat of r01 with the same RTL and flow.
    r20   acquire +33.5      +22.9     +197.1     +2.2      53.1%        62.8%
    r20   track   +305.3     +22.9     +379.1     +2.2
    r20   shift   +347.3     +22.6     +666.3     +2.2
+   r25   acquire +13.0      +24.0     +183.3     +2.3      52.9%        -
+   r25   track   +231.1     +24.0     +380.0     +2.3
+   r25   shift   +252.9     +24.0     +610.4     +2.3
+   r30   acquire +32.2      +26.3     +239.4     +5.7      53.1%        -
+   r30   track   +239.3     +26.3     +361.3     +5.7
+   r30   shift   +239.3     +26.3     +614.9     +5.7
    ===== ======= ========== ========= ========== ========= ============ ==============

@@ -163,7 +163,7 @@ had lifted it ([runs/r25_release12.rst](runs/r25_release12.rst), picture
 Run r26 read -84.2 ps of setup at global routing on the paths from the stream ports into
 `replay_chip` and `sync_report`, which commit d3b6e89 takes away. Run r27 ended at a stop of the
 machine; its tree had the same lift as r25's. Runs r28 and r29 tried two bounds on the lift and were
-stopped after their trees: left on its leaf, or on a buffer of its own from the heavy net, the latch's
+stopped once their trees had been read (r29 in its detailed route): left on its leaf, or on a buffer of its own from the heavy net, the latch's
 falling edge came late enough to take `clk_core`'s skew to 94.9 and 97.2 ps at SS. Commit dda113d
 gives such a latch a buffer of its own from the net one level further up.
 
