@@ -154,7 +154,8 @@ rst_n on M4 lies 12 database units off its nearest track``).
 What stays open
 ===============
 
-- The release run (``--release``) of release 1.2, which plants the ``[[fault]]`` entries of the own
-  checks.
+- The release run of release 1.2 (``--release -j 12`` on commit 4e221f8, in a clone outside the
+  workspace, so lock was N/A): every check up to goals had passed, none failed, when this record
+  was written, and its fault and record steps were still running; its verdict is not on record.
 - The integration notes' sections 2 to 10 keep release 1.0's figures; release 1.2's are in
   section 13.

@@ -310,7 +310,11 @@ Open:
   `pclk` 1.0 ns after `scan_clk` broke the timing of `scan_en` and the resets (run r24's record).
 - The `clk_adc` item's check (timing at 2.02 ns) was run on r25 and r30 only; release 1.1's
   database no longer exists, so that it fails there was not shown.
-- Release 1.2 has no release run (`--release`, which plants the `[[fault]]` entries of the own checks) yet; its whole record run passed.
+- Release 1.2's release run (`signoff run signoff/icefall_sync.toml -D build=build/flow --release
+  -j 12`, which plants the `[[fault]]` entries of the own checks and compares the record) was
+  started on commit 4e221f8 in a clone outside the workspace, so its lock check was N/A. When this
+  README was written it had passed every check up to goals, with none failed, and was in its fault
+  and record steps; its verdict is not on record. Release 1.2's sign-off is the whole record run.
 - The integration notes' sections 2 to 10 keep the figures of release 1.0's runs (r20, r22); release
   1.2's figures are in section 13. The pins, supply stripes and SRAM places of r30 equal r22's
   (scripts/layout_facts.tcl on r30's global-route database).
