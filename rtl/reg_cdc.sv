@@ -42,6 +42,8 @@ module reg_cdc (
   logic        request_raise;
   logic        reset_timeout;
   logic        request;
+  logic        request_cut;
+  logic        cut_complete;
   logic        acknowledge_apb;
   logic [2:0]  reset_wait;
   logic [11:0] addr_hold;
@@ -71,7 +73,13 @@ module reg_cdc (
   assign transfer_start = (apb_phase == APB_IDLE) & psel & (~penable | ~pready);
   assign transfer_end   = psel & penable & pready;
   assign id_select      = paddr == ADDR_ID;
-  assign core_start     = transfer_start & ~id_select;
+  assign core_start     = transfer_start & ~id_select & ~cut_complete;
+
+  // An access already taken when the reset hits may have reached the core.
+  // request_cut marks it while the master holds it through the reset (psel
+  // and penable stay high); in the first cycle after release it completes
+  // with pslverr and sends no request, so it happens once or not at all.
+  assign cut_complete   = request_cut & psel & penable;
   assign request_raise  = (core_start | (apb_phase == APB_READY)) & ~acknowledge_apb;
 
   // The core reset is seen here a few cycles late, both ways. An access that
@@ -81,16 +89,24 @@ module reg_cdc (
 
   always_ff @(posedge pclk) begin
     if (!rst_apb_n) begin
-      apb_phase  <= APB_IDLE;
-      request    <= 1'b0;
-      reset_wait <= 3'd0;
-      pready     <= ~psel;
-      pslverr    <= 1'b0;
-      prdata     <= 32'd0;
+      apb_phase   <= APB_IDLE;
+      request     <= 1'b0;
+      request_cut <= ((apb_phase != APB_IDLE) | request_cut) & psel & penable;
+      reset_wait  <= 3'd0;
+      pready      <= ~psel;
+      pslverr     <= 1'b0;
+      prdata      <= 32'd0;
     end else begin
+      request_cut <= 1'b0;
+
       if (transfer_end) begin
         pslverr <= 1'b0;
         prdata  <= 32'd0;
+      end
+
+      if (cut_complete) begin
+        pready  <= 1'b1;
+        pslverr <= 1'b1;
       end
 
       if (transfer_start && id_select) begin
