@@ -138,6 +138,14 @@ module icefall_sync_tb;
   localparam real         RESET_HOLD_NS    = 40.0;
   localparam int          RESET_INTERVALS  = 1000;
 
+  // presetn against a held write of CTRL with ABORT, falling 1 ns after each pclk edge from 25 ns
+  // before the write's setup phase to 35 ns after it. Each packet is played from HOLD_LEAD noise
+  // lines ahead of its STF.
+  localparam int          HOLD_POINTS      = 13;
+  localparam real         HOLD_FIRST_NS    = -24.0;
+  localparam int          HOLD_LEAD        = 256;
+  localparam logic [31:0] CTRL_ABORT       = 32'h0000_0003;
+
   // Test mode
   localparam int          SCAN_CYCLES      = 8;
   localparam int          SCAN_PAUSE       = 5;
@@ -475,6 +483,7 @@ module icefall_sync_tb;
   bit          plan_partial      [PLANS];
   bit          plan_lag          [PLANS];
   bit          plan_no_sync      [PLANS];
+  bit          plan_abortable    [PLANS];
   int          plan_first_cycle  [PLANS];
   int          plan_track_cycles [PLANS];
 
@@ -490,6 +499,7 @@ module icefall_sync_tb;
       plan_partial[e]      = 1'b0;
       plan_lag[e]          = 1'b0;
       plan_no_sync[e]      = 1'b0;
+      plan_abortable[e]    = 1'b0;
       plan_first_cycle[e]  = 0;
       plan_track_cycles[e] = 0;
     end
@@ -500,13 +510,14 @@ module icefall_sync_tb;
       fail("too many planned packets");
       return;
     end
-    plan_slot[tail]    = slot;
-    plan_packet[tail]  = packet;
-    plan_segment[tail] = segment;
-    plan_cause[tail]   = cause;
-    plan_partial[tail] = 1'b0;
-    plan_lag[tail]     = lag;
-    plan_no_sync[tail] = 1'b0;
+    plan_slot[tail]      = slot;
+    plan_packet[tail]    = packet;
+    plan_segment[tail]   = segment;
+    plan_cause[tail]     = cause;
+    plan_partial[tail]   = 1'b0;
+    plan_lag[tail]       = lag;
+    plan_no_sync[tail]   = 1'b0;
+    plan_abortable[tail] = 1'b0;
     tail++;
   endfunction
 
@@ -800,7 +811,7 @@ module icefall_sync_tb;
       fail($sformatf("packet %0d: status report while sym_valid is high", e));
     if (word[25:16] != 10'd0)
       fail($sformatf("packet %0d: status report 0x%08h has reserved bits set", e, word));
-    if (word[30:26] !== plan_cause[e])
+    if (word[30:26] !== plan_cause[e] && !(plan_abortable[e] && word[30:26] === CAUSE_ABORT))
       fail($sformatf("packet %0d: status causes %05b, expected %05b", e, word[30:26], plan_cause[e]));
     if (word[15:0] != transfers[15:0])
       fail($sformatf("packet %0d: status counts %0d symbols, %0d were transferred", e, word[15:0], transfers));
@@ -1553,10 +1564,130 @@ module icefall_sync_tb;
     if (again !== data) fail($sformatf("THRESH reads 0x%08h, then 0x%08h", data, again));
   endtask
 
+  // Write of CTRL with ABORT in packet A's TRACK, held through presetn. presetn falls offset ns from
+  // the start of the setup phase and rises once packet B is in TRACK. The ABORT ends one of the two
+  // packets if the write completes without pslverr, and never B if it completes with pslverr.
+  task automatic presetn_hold(realtime offset, int normal_waits);
+    int          a;
+    int          b;
+    int          segment;
+    int          waits;
+    realtime     fall;
+    bit          released;
+    bit          held;
+    logic        error;
+    logic [31:0] status_a;
+    logic [31:0] status_b;
+    string       point;
+    string       aborted;
+
+    // Packets A and B, each ended by its limit or by the write
+    a = tail;
+    b = tail + 1;
+    for (int e = a; e <= b; e++) begin
+      segment = queue_segment(0, record_int(0, 0, RECORD_FIRST) - HOLD_LEAD, line_count[0] - 1, 1'b0);
+      plan_packet_of(0, 0, segment, CAUSE_LIMIT, 1'b0);
+      plan_partial[e]   = 1'b1;
+      plan_abortable[e] = 1'b1;
+    end
+    set_deadline();
+    wait_transfers(a, 40);
+
+    while (apb_busy) @(negedge pclk);
+    apb_busy = 1'b1;
+    @(negedge pclk);
+    released = 1'b0;
+    held     = 1'b0;
+    fork
+      // APB reset from A to B's TRACK
+      begin
+        #(3.0 * pclk_period_ns + offset);
+        presetn = 1'b0;
+        fall    = $realtime;
+        wait (head > a);
+        status_a    = last_status;
+        cut_request = 1'b1;
+        wait_transfers(b, 10);
+        @(negedge pclk);
+        presetn  = 1'b1;
+        released = 1'b1;
+      end
+
+      // Write held until it completes. After release the first edge stands for the setup phase,
+      // so the wait states compare with those of an access started at release.
+      begin
+        repeat (3) @(negedge pclk);
+        psel    = 1'b1;
+        penable = 1'b0;
+        pwrite  = 1'b1;
+        paddr   = ADDR_CTRL;
+        pwdata  = CTRL_ABORT;
+        @(negedge pclk);
+        penable = 1'b1;
+        waits   = 0;
+        forever begin
+          @(posedge pclk);
+          if (released && !held) begin
+            held  = 1'b1;
+            waits = -1;
+          end
+          if (pready === 1'b1) break;
+          waits++;
+          if (held && waits > 200) begin
+            fail($sformatf("presetn %0.0f ns from the setup phase: write of CTRL held through presetn never completed",
+                           offset));
+            break;
+          end
+        end
+        error = pslverr;
+
+        // No completion after the reset takes effect, on the third rising pclk edge after presetn fell
+        if (!presetn && $realtime > fall + 3.0 * pclk_period_ns)
+          fail($sformatf("presetn %0.0f ns from the setup phase: write of CTRL completed in reset, %0.1f ns after presetn fell",
+                         offset, $realtime - fall));
+        if (waits < 0) waits = 0;
+        @(negedge pclk);
+        psel    = 1'b0;
+        penable = 1'b0;
+        pwrite  = 1'b0;
+      end
+    join
+    apb_busy = 1'b0;
+
+    // B ended by its limit or by the write
+    wait (head > b);
+    status_b    = last_status;
+    cut_request = 1'b1;
+
+    // Performed at most once, on the packet its completion names
+    point   = $sformatf("presetn %0.0f ns from the setup phase", offset);
+    aborted = status_a[29] ? (status_b[29] ? "A and B" : "A") : (status_b[29] ? "B" : "neither");
+    note($sformatf("%s: %0s aborted, pslverr %b, %0d wait states %0s", point, aborted, error, waits,
+                   held ? "after release" : "before release"));
+    if (held && waits > normal_waits + 6)
+      fail($sformatf("%s: write held through presetn took %0d wait states after release, %0d without reset",
+                     point, waits, normal_waits));
+    if (error === 1'b1) begin
+      if (!held) fail($sformatf("%s: write of CTRL completed with pslverr before release", point));
+      if (status_b[29])
+        fail($sformatf("%s: write of CTRL completed with pslverr and still ended packet B (status 0x%08h, A 0x%08h)",
+                       point, status_b, status_a));
+    end else if (error !== 1'b0) begin
+      fail($sformatf("%s: write of CTRL completed with pslverr %b", point, error));
+    end else if (status_a[29] && status_b[29]) begin
+      fail($sformatf("%s: one write of CTRL with ABORT ended packets A and B (0x%08h, 0x%08h)",
+                     point, status_a, status_b));
+    end else if (held ? (status_a[29] || !status_b[29]) : (!status_a[29] || status_b[29])) begin
+      fail($sformatf("%s: write of CTRL completed %0s without pslverr and ended %0s, expected %0s",
+                     point, held ? "after release" : "before the reset took effect", aborted, held ? "B" : "A"));
+    end
+  endtask
+
   task automatic run_reset_apb();
     logic [31:0] data;
     logic        error;
     int          normal_waits;
+    int          segment;
     load_case(0, "single");
     program_core(record_int(0, 0, RECORD_SYMBOLS));
     preset_falsedet(16'h8001);
@@ -1622,6 +1753,17 @@ module icefall_sync_tb;
     drain(2000.0);
     check_counters(sync_reports, 1'b0);
     check_falsedet(restarts(0, RESTARTS_WHOLE));
+
+    // Abort held through presetn
+    for (int k = 0; k < HOLD_POINTS; k++)
+      presetn_hold(HOLD_FIRST_NS + k * pclk_period_ns / 2.0, normal_waits);
+
+    // Packet after the last
+    segment = queue_segment(0, 0, line_count[0] - 1, 1'b0);
+    plan_all_packets(segment, CAUSE_LIMIT, 1'b0);
+    set_deadline();
+    drain(2000.0);
+    check_counters(sync_reports, 1'b0);
   endtask
 
   task automatic run_cfo();
