@@ -358,19 +358,24 @@ well. The resets are listed below.
                                                        core registers answered with pslverr
    adc_rst_n   FIFO write side and read side           ADC groups dropped, a packet in progress ends
                                                        with the FIFO flag, the stream and APB run on
-   presetn     APB side                                pslverr low; pready high on an idle bus and
-                                                       low in an access phase, so no transfer
-                                                       completes in reset (an access held this way
-                                                       completes after release); the core and the
-                                                       stream run on
+   presetn     APB side                                takes effect on the third rising pclk edge
+                                                       after it falls, and an access that completes
+                                                       by that edge has happened once. From then on
+                                                       pslverr is low and pready low in an access
+                                                       phase, so no transfer completes. pready on an
+                                                       idle bus is free. A held access completes
+                                                       after release, with pslverr if its setup
+                                                       phase came before the reset took effect (it
+                                                       has then happened once or not at all). The
+                                                       core and the stream run on.
    ==========  ======================================  ==============================================
 
 Each reset may be asserted and released alone and in any order (interface document, section 6).
 Most flops are reset synchronously, because the kit's scan flops have no asynchronous reset, so
 each reset's clock must run while it is asserted. Under ``rst_n`` the clock control opens the fast
 gate, so the core clock and ``sym_clk`` run at 1.0 GHz through the reset, and at 1.0 GHz after it
-until a packet requests track. ``presetn`` reaches every APB-side flop on one ``pclk`` edge, two
-``pclk`` cycles after it falls.
+until a packet requests track. ``presetn`` reaches every APB-side flop on one ``pclk`` edge, the
+third rising edge after it falls.
 
 At power-up the bench asserts all three resets together with every clock running, holds them for
 100 ns and releases them together, and that is the sequence to use. After the release the ADC side
@@ -892,7 +897,7 @@ the integrator:
   the same edge is flagged beside the end (interface document, sections 3 and 4).
 - Resets. After ``rst_n`` the core clock and ``sym_clk`` run at 1.0 GHz until a packet requests
   track, whatever the rate was when ``rst_n`` came. ``presetn`` reaches the APB side on one
-  ``pclk`` edge, two cycles after it falls, and the first access after its release takes up to 6
+  ``pclk`` edge, the third rising edge after it falls, and the first access after its release takes up to 6
   extra wait states (section 4.4).
 - Scan. A capture cycle pulses ``scan_clk``, ``clk_adc`` and ``pclk`` each in a tester cycle of its
   own (section 5.2). The chains hold 2,481 flops each in chains 0 to 6 (inverting) and 2,480 in

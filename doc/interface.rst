@@ -214,11 +214,15 @@ No port accepts a transfer while the logic behind it is in reset.
    ``adc_rst_n`` ADC groups dropped; a packet in progress ends with the FIFO flag in its status
                  report; the stream and APB run on. Groups offered in the first two ``clk_adc`` cycles
                  after release are dropped uncounted, and later ones are taken.
-   ``presetn``   ``pslverr`` low; ``pready`` high on an idle bus and low in an access phase, so no
-                 transfer completes in reset. An access held this way completes after release. The
-                 core and the stream run on. An access cut by the reset has happened once or not
-                 at all. An access started in the first ``pclk`` cycle after release completes
-                 normally, with up to 6 extra wait states.
+   ``presetn``   Takes effect on the third rising ``pclk`` edge after it falls, and an access that
+                 completes by that edge has happened once. From then on ``pslverr`` is low and
+                 ``pready`` low in an access phase, so no transfer completes. ``pready`` on an idle
+                 bus is free. An access held through the reset completes after release, with up to
+                 6 extra wait states. If its setup phase came before the reset took effect, it
+                 completes with ``pslverr`` and has happened once or not at all; otherwise it is
+                 performed then, once. An access cut by the reset and not held has happened once
+                 or not at all. An access started in the first ``pclk`` cycle after release
+                 completes normally, with up to 6 extra wait states. The core and the stream run on.
    ============= ===================================================================================
 
 7. Test Mode

@@ -655,7 +655,9 @@ The top-level testbench checks only at the ports. Its runs are listed below.
                   ``rst_n`` in TRACK at four offsets with every ``sym_clk`` interval 1.0 ns after it
    reset_adc      ``adc_rst_n`` alone mid-packet, FIFO flag, group in the first cycle after, overflow
    reset_apb      ``presetn`` alone during a write at three points of ``pclk``, stream uninterrupted,
-                  access in the first cycle, an access held through the reset
+                  access in the first cycle, an access held through the reset, an ``ABORT`` held
+                  through it with ``presetn`` falling at 13 points from 25 ns before the access to
+                  35 ns after, one packet ended
    cfo            offsets of 0, 1.72 and 2.42 MHz with multipath, back-pressure, ``sym_end``, timeout
    back_to_back   packet right after reset, short gaps, noise-only stretch with no report
    stall          stall inside the limit (no overrun) and past it (overrun, symbol withdrawn),
