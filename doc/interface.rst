@@ -217,9 +217,9 @@ No port accepts a transfer while the logic behind it is in reset.
    ``presetn``   Takes effect on the third rising ``pclk`` edge after it falls, and an access that
                  completes by that edge has happened once. From then on ``pslverr`` is low and
                  ``pready`` low in an access phase, so no transfer completes. ``pready`` on an idle
-                 bus is free. An access held through the reset completes after release, with up to
-                 6 extra wait states. If its setup phase came before the reset took effect, it
-                 completes with ``pslverr`` and has happened once or not at all; otherwise it is
+                 bus is free. An access held through the reset completes after release, within 6
+                 extra wait states, with ``pslverr`` if its setup phase came before the reset took
+                 effect (it has then happened once or not at all), and otherwise normally,
                  performed then, once. An access cut by the reset and not held has happened once
                  or not at all. An access started in the first ``pclk`` cycle after release
                  completes normally, with up to 6 extra wait states. The core and the stream run on.
