@@ -28,35 +28,35 @@ if {![info exists ::handoff_corner]} {
 switch -- $::handoff_corner {
   ss {
     # clk_adc: budgets of the inputs adc_data* adc_valid, from
-    # u_adc_fifo.store[2][14]/CLK (mean arrival from the port 95.5)
-    set clock_early(clk_adc)    86.6
-    set clock_late(clk_adc)    104.5
+    # u_adc_fifo.store[11][44]/CLK (mean arrival from the port 98.1)
+    set clock_early(clk_adc)    88.9
+    set clock_late(clk_adc)    107.2
     # pclk: budgets of the inputs paddr* psel penable pwrite pwdata* and
-    # outputs prdata* pready pslverr, from u_reg_cdc.prdata[3]/CLK (mean
-    # arrival from the port 84.4)
-    set clock_early(pclk)       77.6
-    set clock_late(pclk)        91.3
+    # outputs prdata* pready pslverr, from u_reset_apb.g_settle.settle[0]/CLK
+    # (mean arrival from the port 55.7)
+    set clock_early(pclk)       50.2
+    set clock_late(pclk)        61.1
     # clk_core: budgets of the inputs scan_in* scan_en scan_mode and outputs
-    # sym_clk scan_out*, from u_timing_est.snapshot[6][1]/CLK (mean arrival
-    # from the port 310.1)
-    set clock_early(clk_core)  231.5
-    set clock_late(clk_core)   273.4
+    # sym_clk scan_out*, from u_chip_buffer.slot_data[443]/CLK (mean arrival
+    # from the port 309.5)
+    set clock_early(clk_core)  231.0
+    set clock_late(clk_core)   272.7
   }
   ff {
     # clk_adc: budgets of the inputs adc_data* adc_valid, from
-    # u_adc_fifo.store[11][35]/CLK (mean arrival from the port 62.1)
-    set clock_early(clk_adc)    56.8
-    set clock_late(clk_adc)     67.3
+    # u_adc_fifo.store[4][34]/CLK (mean arrival from the port 63.8)
+    set clock_early(clk_adc)    58.0
+    set clock_late(clk_adc)     69.5
     # pclk: budgets of the inputs paddr* psel penable pwrite pwdata* and
-    # outputs prdata* pready pslverr, from u_reg_cdc.addr_hold[9]/CLK (mean
-    # arrival from the port 55.2)
-    set clock_early(pclk)       51.2
-    set clock_late(pclk)        59.3
+    # outputs prdata* pready pslverr, from u_reg_cdc.wdata_hold[2]/CLK (mean
+    # arrival from the port 36.7)
+    set clock_early(pclk)       33.5
+    set clock_late(pclk)        40.0
     # clk_core: budgets of the inputs scan_in* scan_en scan_mode and outputs
-    # sym_clk scan_out*, from u_chan_est.g_bank[0].entry_re[0][16]/CLK (mean
-    # arrival from the port 218.0)
-    set clock_early(clk_core)  167.4
-    set clock_late(clk_core)   197.2
+    # sym_clk scan_out*, from u_golay_corr.g_stage[5].g_line.line[0][64]/CLK
+    # (mean arrival from the port 217.7)
+    set clock_early(clk_core)  167.2
+    set clock_late(clk_core)   196.6
   }
   default {
     error "handoff_corner is $::handoff_corner, not ss or ff"

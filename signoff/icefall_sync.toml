@@ -21,7 +21,7 @@ gds   = "$build/$final.gds"
 # =============================================================================
 
 # make handoff writes them from the final database; the committed copies in
-# handoff/ come from run r30 (release 1.2)
+# handoff/ come from run r31 (release 1.3)
 [[rebuilt]]
 committed = "handoff/icefall_sync.lef"
 built     = "$build/handoff/icefall_sync.lef"
