@@ -15,8 +15,8 @@ figures of release 1.0 are those of run r20 (runs/r20_release.rst), the clean bu
 sign-off of release 1.0 (commit 445aef3, section 11). The pin, supply, power, stream, exception,
 crossing and SRAM figures are those of run r22 (runs/r22_second_build.rst), the second clean build
 of release 1.0, whose sign-off slack and hand-off views equal r20's. Release 1.1's figures name run
-r23 (runs/r23_eco1.rst, section 12), and release 1.2's run r30 (runs/r30_release12.rst, section
-13). The bench figures of the rate switch name
+r23 (runs/r23_eco1.rst, section 12), release 1.2's run r30 (runs/r30_release12.rst, section
+13), and release 1.3's run r31 (runs/r31_release13.rst, section 14). The bench figures of the rate switch name
 their own run, and figures without a run are design values of the flow's settings and
 constraints.
 
@@ -670,8 +670,8 @@ at chip level.
 ``make handoff`` writes the hand-off views of the final database into build/flow/handoff/ and
 checks each view as it is written. ``make handoff-views`` copies the LEF, the Liberty models and the
 SDC into handoff/ of the repository, so that they can be read without a build. The committed
-copies come from r30's final database (release 1.2, section 13; release 1.0's came from r20's, and
-release 1.1's are in handoff/eco1/), and the sign-off
+copies come from r31's final database (release 1.3, section 14; release 1.0's came from r20's,
+release 1.2's from r30's, and release 1.1's are in handoff/eco1/), and the sign-off
 configuration's ``[[rebuilt]]`` entries hold each of them equal to the one built from the final
 database. ``make signoff`` builds the views ahead of the sign-off run. The files are listed below.
 
@@ -753,8 +753,8 @@ inside the block. In track the models count from every ``clk_fast`` edge while t
 on one edge in two, so a chip's setup check against a track ``sym_clk`` is one fast period too
 tight unless the chip adds a multicycle path. Hold is not affected.
 
-The models in handoff/ are those of r30's final database (release 1.2, commit 4e221f8), and the
-model check passes on them (section 13); the figures of section 9.3 are release 1.0's.
+The models in handoff/ are those of r31's final database (release 1.3), and the model check
+passes on them (section 14); the figures of section 9.3 are release 1.0's.
 
 9.3 Model check
 ---------------
@@ -821,7 +821,7 @@ build folder with no stop, gave the same slack in every mode and corner and hand
 r20's byte for byte, and its whole sign-off run (``--record``) ended SIGNOFF PASS with 29 checks
 passed; runs/signoff.csv's ``icefall_sync`` rows are that run's (runs/r22_second_build.rst). The
 figures of sections 2, 3, 4.3, 6 and 7 are r22's, but for the SPEF wire capacitance of section 8,
-which is r18's. Release 1.1 is section 12, and release 1.2 section 13.
+which is r18's. Release 1.1 is section 12, release 1.2 section 13 and release 1.3 section 14.
 The open items are the following:
 
 - Lock. r20's release run ran in a clone outside the project's workspace, so its lock check had
@@ -929,3 +929,45 @@ at TT is at most 40.2 ps. The lockup latches whose next net up drives many leaf 
 clock buffer of their own (``clkbuf_scan_lockup_7_0``, ``clkbuf_scan_lockup_7_1``). IR drop is
 1.71% (12.0 mV) on the worst rail, power 91.0 mW at TT on the workload, and 8,343 crossings lie
 under the configuration's entries (8,407 in r23).
+
+14. Release 1.3
+===============
+
+Release 1.3 is release 1.2 with one RTL repair in the APB side, laid out anew from the RTL in run
+r31 (runs/r31_release13.rst; RTL of commit c42050f, release 1.2's flow). Its whole sign-off run
+(``signoff run signoff/icefall_sync.toml --record``) ended SIGNOFF PASS with 29 checks passed
+(frozen, antenna, levels, faults and record not applicable), in all three modes at SS, TT and FF,
+and handoff/ holds its views. What changes for the integrator:
+
+- APB reset. An access that the master holds through ``presetn`` reaches the core at most once.
+  If its setup phase came before the reset took effect, on the third rising ``pclk`` edge after
+  ``presetn`` fell, it completes after release with ``pslverr``, since it has happened once or not
+  at all, and is not performed again. An access whose setup phase came later is performed after
+  release, once (section 4.4; interface document, section 6). A master that retries on ``pslverr``
+  may perform such a write twice.
+- Registers, ``ID`` and scan. The register map and ``ID`` (0x1CEF0002) are release 1.2's. The
+  chains hold 2,481 flops each in chains 0 to 6 (inverting) and 2,480 in chain 7, as in release
+  1.2, and the scan shift simulation passes through all eight chains of r31's final netlist.
+- Layout and pins. The outline, the pins and the supply grid are release 1.2's, and the LEF in
+  handoff/ equals release 1.0's byte for byte.
+- Timing views. The Liberty models and the SDC files in handoff/ come from r31's final database
+  (``make -j6 handoff THREADS=2``). The SDC files carry r31's clock arrivals, at SS and FF:
+  ``clk_core`` 231.0 to 272.7 and 167.2 to 196.6 ps, ``clk_adc`` 88.9 to 107.2 and 58.0 to 69.5
+  ps, ``pclk`` 50.2 to 61.1 and 33.5 to 40.0 ps. The model check passes on them in every mode at
+  both corners (2,244 figures, none beyond 5 ps, the largest +2.55 ps).
+
+.. table:: Sign-off slack, r31 record run, ps
+
+   ========  =========  ========  =========  ========  =========  ========
+   Mode      Setup SS   Hold SS   Setup TT   Hold TT   Setup FF   Hold FF
+   ========  =========  ========  =========  ========  =========  ========
+   acquire   +18.6      +26.9     +168.8     +14.4     +231.4     +5.0
+   track     +199.1     +26.9     +356.0     +14.4     +384.6     +5.0
+   shift     +248.4     +26.9     +489.9     +14.4     +621.3     +5.0
+   ========  =========  ========  =========  ========  =========  ========
+
+The clock report on r31's final database (extracted) is within its targets on every line:
+``clk_core`` 18,713 leaves, at most 355.7 ps in acquire and 379.0 ps in track at SS, skew 59.2 ps
+at SS and 43.6 ps at FF; ``clk_adc`` skew 35.7 ps and ``pclk`` 23.7 ps at SS. The clock-pin slew
+at TT is at most 51.8 ps (``scan_lockup_7_3/CLK``). IR drop is 1.59% (11.1 mV) on the worst rail,
+power 90.8 mW at TT on the workload, and 8,343 crossings lie under the configuration's entries.

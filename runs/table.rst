@@ -60,6 +60,11 @@ Area is the core outline. A dash marks a figure that the stage does not produce.
    r30   d3b6e89    droute    -        -         -        -         0     -            243.8 x 162.5
    r30   d3b6e89    eco       +32.2    0         -1.6     -         0     -            243.8 x 162.5
    r30   d3b6e89    signoff   +32.2    0         +5.7     -         0     137,513      243.8 x 162.5
+   r31   c42050f    tree      +0.1     0         +8.3     -         -     -            243.8 x 162.5
+   r31   c42050f    groute    -10.2    -0.031    +10.0    0         -     -            243.8 x 162.5
+   r31   c42050f    droute    -        -         -        -         0     -            243.8 x 162.5
+   r31   c42050f    eco       +13.7    0         +5.0     -         0     -            243.8 x 162.5
+   r31   c42050f    signoff   +18.6    0         +5.0     -         0     137,381      243.8 x 162.5
    ===== ========== ========= ======== ========= ======== ========= ===== ============ ==================
 
 Commit is that of the RTL. r03 stopped after the clock tree, before repair, with both corners in
@@ -97,7 +102,8 @@ rounds 3 and 4), and its sign-off row comes from its whole run. r25 is release 1
 five repair rounds (hold at FF after the acquire hold round), its global-route row after the setup
 session that follows the FF hold sessions, its ECO row the extracted routed database ahead of
 repair (FF hold from round 3), and its sign-off row from its whole run. The placed utilization of
-r25 and r30 was not read (dash). The records are the files named after each run in this folder.
+r25 and r30 was not read (dash). r31 is release 1.3's layout (commit c42050f's RTL, release 1.2's
+flow), with its rows read as r30's. The records are the files named after each run in this folder.
 
 The worst setup and hold of each mode at both corners are given below, in ps, with utilization
 (cells, taps and macros over the core) at floorplan and after placement repair. The r01 placed
@@ -144,4 +150,7 @@ utilization was measured on a repeat of r01 with the same RTL and flow.
    r30   acquire +32.2      +26.3     +239.4     +5.7      53.1%        -
    r30   track   +239.3     +26.3     +361.3     +5.7
    r30   shift   +239.3     +26.3     +614.9     +5.7
+   r31   acquire +18.6      +26.9     +231.4     +5.0      53.1%        -
+   r31   track   +199.1     +26.9     +384.6     +5.0
+   r31   shift   +248.4     +26.9     +621.3     +5.0
    ===== ======= ========== ========= ========== ========= ============ ==============

@@ -7,15 +7,18 @@ the channel and the symbol timing, and despreads the header and data into 8-bit 
 symbols on a valid/ready stream. It is one flat block, `icefall_sync`, in ASAP7 at a 1.0 GHz core
 clock (SS, 0.63 V, 100 C), with three modes: `acquire`, `track` and `shift`.
 
-![Final database of run r30, release 1.2 (flow/layout_picture.tcl)](runs/layout.png)
+![Final database of run r31, release 1.3 (flow/layout_picture.tcl)](runs/layout.png)
 
-**Release 1.2** is commit 4e221f8: release 1.1's logic with four RTL repairs and two constraint
-repairs, laid out anew from the RTL in run r30 (RTL of commit d3b6e89, flow of commit dda113d). Its
-whole sign-off run, `signoff run signoff/icefall_sync.toml -D build=build/flow --record -j 13`,
-ended `SIGNOFF PASS icefall_sync: 29 passed; not applicable: frozen, antenna, levels, faults, record`, and the project's own checks on the same final database all pass (see Release 1.2
-and [runs/r30_release12.rst](runs/r30_release12.rst)). handoff/ holds release 1.2's views, from
-r30's final database; handoff/eco1/ keeps release 1.1's.
+**Release 1.3** is commit c702ee2: release 1.2 with one RTL repair, so that an access held
+through `presetn` reaches the core at most once, laid out anew from the RTL in run r31 (RTL of
+commit c42050f, flow of commit dda113d). Its whole sign-off run, `signoff run
+signoff/icefall_sync.toml -D build=build/flow --record -j 12`, ended `SIGNOFF PASS icefall_sync: 29 passed; not applicable: frozen, antenna, levels, faults, record`, and the
+project's own checks on the same final database all pass (see Release 1.3 and
+[runs/r31_release13.rst](runs/r31_release13.rst)). handoff/ holds release 1.3's views, from r31's
+final database; handoff/eco1/ keeps release 1.1's.
 
+**Release 1.2** is commit 4e221f8, on run r30's layout, whose whole sign-off run ended `SIGNOFF
+PASS icefall_sync: 29 passed` (see Release 1.2).
 **Release 1.1** is commit 1f6e037: the false-detection ECO on release 1.0's routed database,
 whose release run r23 ended `SIGNOFF PASS icefall_sync_eco1: 32 passed` (see Release 1.1).
 **Release 1.0** is commit 445aef3: its release sign-off run, r20, ended `SIGNOFF PASS icefall_sync: 30 passed; not applicable: lock, frozen, antenna, levels` (all three
@@ -32,50 +35,87 @@ Commit 8f24eff does the same for the assertions of five more units, for the same
 Release 1.2 changes the RTL again: commit 6999f4a takes in release 1.1's false-detection counter,
 and commits c807b5e and 321f390 make the four repairs listed under Release 1.2. Commit d3b6e89
 loads `replay_chip` and `sync_report` without regard to a packet end in the same cycle, which
-keeps the stream ports off their enables (run r26's setup at global routing).
+keeps the stream ports off their enables (run r26's setup at global routing). Release 1.3's
+commit c42050f adds the flop `request_cut` to `reg_cdc`, so that an access cut by `presetn` is
+not sent to the core again after release.
 At freeze the 53% outline gives a die of 248.13 x 166.86 um (41,403 um2), which the
 specification's locked limits hold as the most the block may take.
 
 ## Targets
 
-The figures below are release 1.2's, from run r30 ([runs/r30_release12.rst](runs/r30_release12.rst)):
-its whole sign-off run (`--record`) on commit 4e221f8 and the project's own checks (`make -k
-own-checks`) on the same final database, built by `make gds THREADS=8` with the flow of commit
-dda113d and the RTL of commit d3b6e89. runs/signoff.csv's `icefall_sync` rows are that run's, and
-its `icefall_sync_eco1` rows release 1.1's (run r23). The hand-off views in handoff/ come from r30's
-final database. Release 1.0's and release 1.1's figures are under their sections.
+The figures below are release 1.3's, from run r31 ([runs/r31_release13.rst](runs/r31_release13.rst)):
+its whole sign-off run (`--record`) on commit 80e47fb and the project's own checks on the
+same final database, built by `make gds THREADS=8` with the flow of commit dda113d and the RTL of
+commit c42050f. runs/signoff.csv's `icefall_sync` rows are that run's, and its `icefall_sync_eco1`
+rows release 1.1's (run r23). The hand-off views in handoff/ come from r31's final database.
+Earlier releases' figures are under their sections.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup, acquire | 0 ps at sign-off | +32.2 ps at SS, +176.0 at TT, +239.4 at FF | r30 sign-off |
-| Setup, track | 0 ps | +239.3 ps at SS, +333.5 at TT, +361.3 at FF | r30 sign-off |
-| Setup, shift | 0 ps | +239.3 ps at SS, +481.5 at TT, +614.9 at FF | r30 sign-off |
-| Hold | 0 ps at SS and FF | +26.3 ps at SS, +14.5 at TT, +5.7 at FF in every mode | r30 sign-off |
-| `clk_adc` | timed at 2.02 ns (495 MHz) in acquire and track | met, in the setup figures above | r30 sign-off |
-| Insertion delay | 350 ps; 420 ps for `clk_core` leaves (through the core clock's mux, in every mode) | `clk_core` max 372.3 ps in acquire, 395.2 ps in track, 370.8 ps in shift at SS (extracted); every other clock under 125 ps | r30 own check |
-| Skew per domain, rate modes | 80 ps | `clk_core` 67.2 ps at SS, 56.1 ps at FF; every other clock at most 54.2 ps (`pclk`) | r30 own check |
-| Clock-pin slew | 60 ps at TT (kit limit) | 40.2 ps at `u_reg_cdc.addr_hold[6]/CLK`, 0 of 19,865 clock pins over | r30 sign-off |
-| SLVT share | at most 32% of cells | 3.9% (5,416 of 137,513 cells) | r30 own check |
-| Utilization at floorplan | 53% | 53.1% (62.4% final) | r30 own check |
-| Outline | 3:2, die at most 41,403 um2 | core 243.81 x 162.54 um, die 248.13 x 166.86 um (41,403 um2) | r30 sign-off |
-| Placed cells | about 50,000 (the requirements' estimate) | 137,513 final (fill and taps aside), 122,455 synthesized; the estimate is corrected in the specification (Size): every unit takes four chips a cycle, so its arithmetic is built four times, and the kit's flops and small cells add the rest | r30 sign-off |
+| Setup, acquire | 0 ps at sign-off | +18.6 ps at SS, +168.8 at TT, +231.4 at FF | r31 sign-off |
+| Setup, track | 0 ps | +199.1 ps at SS, +356.0 at TT, +384.6 at FF | r31 sign-off |
+| Setup, shift | 0 ps | +248.4 ps at SS, +489.9 at TT, +621.3 at FF | r31 sign-off |
+| Hold | 0 ps at SS and FF | +26.9 ps at SS, +14.4 at TT, +5.0 at FF in every mode | r31 sign-off |
+| `clk_adc` | timed at 2.02 ns (495 MHz) in acquire and track | met, in the setup figures above | r31 sign-off |
+| Insertion delay | 350 ps; 420 ps for `clk_core` leaves (through the core clock's mux, in every mode) | `clk_core` max 355.7 ps in acquire, 379.0 ps in track, 355.9 ps in shift at SS (extracted); every other clock under 150 ps | r31 own check |
+| Skew per domain, rate modes | 80 ps | `clk_core` 59.2 ps at SS (59.3 in track), 43.6 ps at FF; every other clock at most 35.7 ps (`clk_adc`) | r31 own check |
+| Clock-pin slew | 60 ps at TT (kit limit) | 51.8 ps at `scan_lockup_7_3/CLK`, 0 of 19,865 clock pins over | r31 sign-off |
+| SLVT share | at most 32% of cells | 3.3% (4,601 of 137,381 cells) | r31 own check |
+| Utilization at floorplan | 53% | 53.1% (62.2% final) | r31 own check |
+| Outline | 3:2, die at most 41,403 um2 | core 243.81 x 162.54 um, die 248.13 x 166.86 um (41,403 um2) | r31 sign-off |
+| Placed cells | about 50,000 (the requirements' estimate) | 137,381 final (fill and taps aside), 122,717 synthesized; the estimate is corrected in the specification (Size): every unit takes four chips a cycle, so its arithmetic is built four times, and the kit's flops and small cells add the rest | r31 sign-off |
 | `CHEST_TAPS` | 48 to 80, nearest 50,000 cells | 48 | r01, r02 |
-| Track cycles per 1,000 groups | at most 1,000 | 1,000 | r30 sign-off (bench `test=workload`) |
-| FIFO overflows | 0 | 0 | r30 sign-off (bench `test=workload`) |
-| Rate switch | within 16 `clk_fast` cycles | longest `sym_clk` interval 8 ns to track, 4 ns back (clock stopped 7.5 and 3.5 ns) on RTL (bench `test=rate_switch`, r11); the same run passes in gate-level simulation of the synthesized and the final netlist | r30 sign-off `gatesim` |
-| Mutants caught | 85% of 30, 70% of 20 in control | 93% and 100% (survivors 24 and 26; the clock gate check catches both) | r30 sign-off |
-| Coverage, lines and branches | 90% | 99.5% and 99.1% | r30 sign-off |
-| Global-route overflow | none | none | r30 |
-| Detailed-route violations | none | 0 (route and ECO) | r30 |
-| DRC (kit deck) | none | 0 (the SRAMs are empty cells for assembly) | r30 sign-off |
-| Static IR drop | 3% per rail | 1.71% (12.0 mV), the worst rail (static, over the M9 pins) | r30 sign-off |
-| Power | - | 91.0 mW at TT on the workload (46.2 mW the SRAMs' assumed power) | r30 sign-off |
-| Routing layers | signals M2 to M7, power M8 and M9 | no net above M7; 0 opens and 0 shorts of 137,225 signal nets | r30 sign-off |
-| Scan | every chain shifts | 8 of 8 chains (2,481 flops in chains 0 to 6, inverted; 2,480 in chain 7) | r30 own check |
-| Four-state reset | no unknown after reset | 36 of 36 | r30 own check |
-| Model check | each port within 5 ps of flat timing | 2,244 figures in 6 of 6 mode and corner runs, largest +2.55 ps | r30 own check |
+| Track cycles per 1,000 groups | at most 1,000 | 1,000 | r31 sign-off (bench `test=workload`) |
+| FIFO overflows | 0 | 0 | r31 sign-off (bench `test=workload`) |
+| Rate switch | within 16 `clk_fast` cycles | longest `sym_clk` interval 8 ns to track, 4 ns back (clock stopped 7.5 and 3.5 ns) on RTL (bench `test=rate_switch`, r11); the same run passes in gate-level simulation of the synthesized and the final netlist | r31 sign-off `gatesim` |
+| Mutants caught | 85% of 30, 70% of 20 in control | 93% and 100% (survivors 24 and 26; the clock gate check catches both) | r31 sign-off |
+| Coverage, lines and branches | 90% | 99.5% and 99.1% | r31 sign-off |
+| Global-route overflow | none | none | r31 |
+| Detailed-route violations | none | 0 (route and ECO) | r31 |
+| DRC (kit deck) | none | 0 (the SRAMs are empty cells for assembly) | r31 sign-off |
+| Static IR drop | 3% per rail | 1.59% (11.1 mV), the worst rail (static, over the M9 pins) | r31 sign-off |
+| Power | - | 90.8 mW at TT on the workload (46.2 mW the SRAMs' assumed power) | r31 sign-off |
+| Routing layers | signals M2 to M7, power M8 and M9 | no net above M7; 0 opens and 0 shorts of 137,096 signal nets | r31 sign-off |
+| Scan | every chain shifts | 8 of 8 chains (2,481 flops in chains 0 to 6, inverted; 2,480 in chain 7) | r31 own check |
+| Four-state reset | no unknown after reset | 36 of 36 | r31 own check |
+| Model check | each port within 5 ps of flat timing | 2,244 figures in 6 of 6 mode and corner runs, largest +2.55 ps | r31 own check |
+| Equivalence | final netlist equal to the synthesized one | 77 of 77 outputs, 19,871 of 19,871 registers | r31 sign-off |
 
 `icefall_sync` is the only level, so its timing is flat.
+
+## Release 1.3
+
+Release 1.3 is release 1.2 with one RTL repair in `reg_cdc` (commit c42050f). An access that the
+master held through `presetn` was sent to the core a second time after release, so a write of
+`CTRL` with `ABORT` ended two packets. The repair, its check and the documents:
+
+| Item | Repair | Check, run | On release 1.2 |
+|---|---|---|---|
+| An access held through `presetn` performed twice | in reset, `request_cut` marks an access that the APB side had taken (its request raised, or waiting for the last acknowledge to fall) while `psel` and `penable` stay high; after release that access completes with `pslverr` and sends no request, so it has happened once or not at all | `reset_apb`: a write of `CTRL` with `ABORT` in packet A's TRACK, held through `presetn` falling at 13 points from 25 ns before the access to 35 ns after, released once packet B is in TRACK; one packet ends, never B when the write completes with `pslverr` | fails at the six points from -14 to +11 ns: one write ends packets A and B (0xA000002A, 0xA000000E) |
+| What `presetn` does in its first cycles | interface section 6 and integration notes section 4.4: the reset takes effect on the third rising `pclk` edge after it falls, an access that completes by that edge has happened once, and `pready` on an idle bus is free | the same run: no completion after that edge | - |
+
+The reset still reaches every APB-side flop on one `pclk` edge: `request_cut` takes the same
+synchronized reset as the others, and the assertion `apb_reset_on_edge` holds.
+
+The repair changes the next-state logic of registers that release 1.2 already has (`pready`,
+`pslverr`, `request`, `apb_phase`, `reset_wait` and the load enable of the held address and data)
+as well as adding a flop. Release 1.1's ECO scripts copy only new registers' cones from the
+resynthesized netlist and write each other edit by hand, so the block was laid out anew from the
+RTL with release 1.2's flow, unchanged, in run r31. flow/eco1/, eco/ and
+signoff/icefall_sync_eco1.toml stay in the tree for release 1.1 and run at commit c0f005d.
+
+How it was built (in the workspace, `build` a link to an emptied folder):
+
+1. Run r31, `make gds THREADS=8` on commit c42050f (3 h 16 min from synthesis to the GDS): every
+   stage was built again, since the RTL changed. The stage figures are in the run record.
+2. `make -j6 handoff THREADS=2` (5 min, every view check passed, `check_sdc: PASS`) and `make
+   handoff-views`, committed as 80e47fb. The LEF equals release 1.0's byte for byte.
+3. `signoff run signoff/icefall_sync.toml -D build=build/flow --record --out
+   build/signoff/icefall_sync -j 12` (33 min), which wrote runs/signoff.csv's
+   `icefall_sync` rows, and beside it the project's own checks (the targets of `make own-checks`)
+   on the same final database.
+4. The release run (`--release`, which plants the `[[fault]]` entries of the own checks and
+   compares the record) on commit c702ee2's tree: see Status.
 
 ## Release 1.0
 
@@ -149,6 +189,39 @@ release 1.1's RTL and passes on the repaired RTL (commit 68dcd5f and the runs it
 In run r30's sign-off the bench passes 18 of 18, gate-level simulation 24 of 24 on the synthesized
 and the final netlist (the rate switch among them), equivalence 6 of 6, coverage passes and the
 mutant draw leaves survivors 24 and 26, as before.
+
+Release 1.2's figures, from run r30's whole sign-off run on commit 16db5af's tree and the
+project's own checks on the same final database ([runs/r30_release12.rst](runs/r30_release12.rst)):
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Setup, acquire | 0 ps at sign-off | +32.2 ps at SS, +176.0 at TT, +239.4 at FF | r30 sign-off |
+| Setup, track | 0 ps | +239.3 ps at SS, +333.5 at TT, +361.3 at FF | r30 sign-off |
+| Setup, shift | 0 ps | +239.3 ps at SS, +481.5 at TT, +614.9 at FF | r30 sign-off |
+| Hold | 0 ps at SS and FF | +26.3 ps at SS, +14.5 at TT, +5.7 at FF in every mode | r30 sign-off |
+| `clk_adc` | timed at 2.02 ns (495 MHz) in acquire and track | met, in the setup figures above | r30 sign-off |
+| Insertion delay | 350 ps; 420 ps for `clk_core` leaves (through the core clock's mux, in every mode) | `clk_core` max 372.3 ps in acquire, 395.2 ps in track, 370.8 ps in shift at SS (extracted); every other clock under 125 ps | r30 own check |
+| Skew per domain, rate modes | 80 ps | `clk_core` 67.2 ps at SS, 56.1 ps at FF; every other clock at most 54.2 ps (`pclk`) | r30 own check |
+| Clock-pin slew | 60 ps at TT (kit limit) | 40.2 ps at `u_reg_cdc.addr_hold[6]/CLK`, 0 of 19,865 clock pins over | r30 sign-off |
+| SLVT share | at most 32% of cells | 3.9% (5,416 of 137,513 cells) | r30 own check |
+| Utilization at floorplan | 53% | 53.1% (62.4% final) | r30 own check |
+| Outline | 3:2, die at most 41,403 um2 | core 243.81 x 162.54 um, die 248.13 x 166.86 um (41,403 um2) | r30 sign-off |
+| Placed cells | about 50,000 (the requirements' estimate) | 137,513 final (fill and taps aside), 122,455 synthesized; the estimate is corrected in the specification (Size): every unit takes four chips a cycle, so its arithmetic is built four times, and the kit's flops and small cells add the rest | r30 sign-off |
+| `CHEST_TAPS` | 48 to 80, nearest 50,000 cells | 48 | r01, r02 |
+| Track cycles per 1,000 groups | at most 1,000 | 1,000 | r30 sign-off (bench `test=workload`) |
+| FIFO overflows | 0 | 0 | r30 sign-off (bench `test=workload`) |
+| Rate switch | within 16 `clk_fast` cycles | longest `sym_clk` interval 8 ns to track, 4 ns back (clock stopped 7.5 and 3.5 ns) on RTL (bench `test=rate_switch`, r11); the same run passes in gate-level simulation of the synthesized and the final netlist | r30 sign-off `gatesim` |
+| Mutants caught | 85% of 30, 70% of 20 in control | 93% and 100% (survivors 24 and 26; the clock gate check catches both) | r30 sign-off |
+| Coverage, lines and branches | 90% | 99.5% and 99.1% | r30 sign-off |
+| Global-route overflow | none | none | r30 |
+| Detailed-route violations | none | 0 (route and ECO) | r30 |
+| DRC (kit deck) | none | 0 (the SRAMs are empty cells for assembly) | r30 sign-off |
+| Static IR drop | 3% per rail | 1.71% (12.0 mV), the worst rail (static, over the M9 pins) | r30 sign-off |
+| Power | - | 91.0 mW at TT on the workload (46.2 mW the SRAMs' assumed power) | r30 sign-off |
+| Routing layers | signals M2 to M7, power M8 and M9 | no net above M7; 0 opens and 0 shorts of 137,225 signal nets | r30 sign-off |
+| Scan | every chain shifts | 8 of 8 chains (2,481 flops in chains 0 to 6, inverted; 2,480 in chain 7) | r30 own check |
+| Four-state reset | no unknown after reset | 36 of 36 | r30 own check |
+| Model check | each port within 5 ps of flat timing | 2,244 figures in 6 of 6 mode and corner runs, largest +2.55 ps | r30 own check |
 
 ### Runs r24 to r30
 
@@ -302,22 +375,53 @@ Closed by the release 1.2 work (runs r24 to r30):
 - CI: `.ci/run` on clean clones of commits 321f390, ad38155 and d3b6e89 with an empty HOME passed
   (10 min 50 s, 8 min 34 s and 10 min 40 s). Commit 16db5af changes the floorplan and scan check that CI runs; the commits after it change the views, the record and documents.
 
+Closed by the release 1.3 work (run r31):
+
+- The `presetn` repair (commit c42050f) and its bench check in `reset_apb`, which fails at six of
+  its 13 points on release 1.2's `reg_cdc` and passes on the repaired RTL (table under Release
+  1.3). The interface's `presetn` row and the integration notes' resets table say when the reset
+  takes effect, that `pready` on an idle bus is free, and what a held access returns after release.
+- The layout: run r31's whole sign-off run ended `SIGNOFF PASS icefall_sync: 29 passed; not applicable: frozen, antenna, levels, faults, record` in all three modes at SS, TT and FF,
+  with gate-level simulation of the synthesized and the final netlist (the rate switch among its
+  runs) and the equivalence check on r31's netlists (Targets). The project's own checks on r31's
+  final database pass: the floorplan and scan check (1,114 checks, and the pin bad input refused),
+  the clock report within its targets on every line (`clk_core` skew 59.2 ps at SS), SLVT 3.3%,
+  four-state reset 36 of 36, scan shift 8 of 8, model check 6 of 6 (2,244 figures, largest +2.55 ps). The hand-off views in
+  handoff/ are r31's (`check_sdc: PASS`; the LEF equals release 1.0's). signoff/pending is empty.
+- flow/eco1/, eco/ and signoff/icefall_sync_eco1.toml, release 1.1's ECO scripts and patches, stay
+  in the tree outside the build and CI and run at commit c0f005d; r31 needed no ECO of its own
+  beyond the flow's ECO stage.
+- CI: before the stop, the RTL half's sign-off checks (`--only lock,design,bench,mutants,coverage`,
+  all passed, survivors 24 and 26) and the layout half's targets on r31's stitched database (exit
+  0) were run in the workspace; `.ci/run` on a clean clone was not run this time.
+
 Open:
 
+- The bench checks `pready` high on an idle bus while `presetn` is in effect (runs `reset_apb`),
+  which the interface now leaves free, so a design that drives it low there would fail the bench
+  without breaking the interface.
+- An access held through `presetn` whose setup phase came before the reset completes with
+  `pslverr` even where the core did perform it (the APB side cannot tell), so a master that repeats
+  such a write performs it twice. The bench's sweep uses writes of `CTRL`; a held read of a core
+  register is covered only by the older `presetn_cut` case, whose read starts in reset.
 - The shift hold item has no check that fails on release 1.1: the repair is the capture protocol,
   under which the crossings' hold exceptions hold, and the timing that the constraints ask for is
   the same as before. A trial that kept the crossings' hold checks in shift with `clk_adc` and
   `pclk` 1.0 ns after `scan_clk` broke the timing of `scan_en` and the resets (run r24's record).
 - The `clk_adc` item's check (timing at 2.02 ns) was run on r25 and r30 only; release 1.1's
   database no longer exists, so that it fails there was not shown.
-- Release 1.2's release run (`signoff run signoff/icefall_sync.toml -D build=build/flow --release
-  -j 12`, which plants the `[[fault]]` entries of the own checks and compares the record) was
-  started on commit 4e221f8 in a clone outside the workspace, so its lock check was N/A. When this
-  README was written it had passed every check up to goals, with none failed, and was in its fault
-  and record steps; its verdict is not on record. Release 1.2's sign-off is the whole record run.
+- Release 1.2's release run (`--release`, which plants the `[[fault]]` entries of the own checks
+  and compares the record) was started on commit 4e221f8 in a clone outside the workspace and was
+  ended by a stop in its fault and record steps, having passed every check up to goals; its
+  verdict is not on record.
+- Release 1.3's release run (`signoff run signoff/icefall_sync.toml -D build=build/flow --release
+  --out build/signoff/icefall_sync_release -j 12`, in the workspace) was started on commit
+  c702ee2's tree after the record run; its verdict is not yet on record. Release 1.3's sign-off is
+  the whole record run.
 - The integration notes' sections 2 to 10 keep the figures of release 1.0's runs (r20, r22); release
-  1.2's figures are in section 13. The pins, supply stripes and SRAM places of r30 equal r22's
-  (scripts/layout_facts.tcl on r30's global-route database).
+  1.2's figures are in section 13 and release 1.3's in section 14. The pins, supply stripes and SRAM
+  places of r30 equal r22's (scripts/layout_facts.tcl on r30's global-route database); they were
+  not listed again for r31, whose LEF equals them.
 - The write-in-time check of the apb run fails on release 1.1 about once in 80 re-enables, not
   once in 30 to 50, and its sequence is fixed at a seed that fails six times; a change to earlier
   steps of that run can move it. The first access after `presetn` meets the 6 extra wait states
