@@ -125,6 +125,16 @@ runs/signoff.csv (commit c702ee2).
 
 Against r30, acquire setup at SS is 13.6 ps lower (+32.2) and hold at FF 0.7 ps lower (+5.7).
 
+The release run followed in the workspace on commit 02d8807, ``signoff run
+signoff/icefall_sync.toml -D build=build/flow --release --out build/signoff/icefall_sync_release
+-j 12`` (47 min). It planted the seven ``[[fault]]`` entries of the own checks, each refused as it
+must be, and compared the record:
+
+::
+
+   SIGNOFF PASS icefall_sync: 31 passed; not applicable: frozen, antenna, levels
+   (lock 2 of 2, faults 7 of 7, record 17 of 17)
+
 Own checks
 ==========
 

@@ -13,7 +13,8 @@ clock (SS, 0.63 V, 100 C), with three modes: `acquire`, `track` and `shift`.
 through `presetn` reaches the core at most once, laid out anew from the RTL in run r31 (RTL of
 commit c42050f, flow of commit dda113d). Its whole sign-off run, `signoff run
 signoff/icefall_sync.toml -D build=build/flow --record -j 12`, ended `SIGNOFF PASS icefall_sync: 29 passed; not applicable: frozen, antenna, levels, faults, record`, and the
-project's own checks on the same final database all pass (see Release 1.3 and
+project's own checks on the same final database all pass. Its release run in the workspace
+ended `SIGNOFF PASS icefall_sync: 31 passed; not applicable: frozen, antenna, levels` (see Release 1.3 and
 [runs/r31_release13.rst](runs/r31_release13.rst)). handoff/ holds release 1.3's views, from r31's
 final database; handoff/eco1/ keeps release 1.1's.
 
@@ -114,8 +115,11 @@ How it was built (in the workspace, `build` a link to an emptied folder):
    build/signoff/icefall_sync -j 12` (33 min), which wrote runs/signoff.csv's
    `icefall_sync` rows, and beside it the project's own checks (the targets of `make own-checks`)
    on the same final database.
-4. The release run (`--release`, which plants the `[[fault]]` entries of the own checks and
-   compares the record) on commit c702ee2's tree: see Status.
+4. `signoff run signoff/icefall_sync.toml -D build=build/flow --release --out
+   build/signoff/icefall_sync_release -j 12` in the workspace on commit 02d8807 (47 min), which
+   plants the `[[fault]]` entries of the own checks and compares the record: `SIGNOFF PASS
+   icefall_sync: 31 passed; not applicable: frozen, antenna, levels`, with lock 2 of 2, faults 7
+   of 7 and record 17 of 17.
 
 ## Release 1.0
 
@@ -408,16 +412,13 @@ Open:
   under which the crossings' hold exceptions hold, and the timing that the constraints ask for is
   the same as before. A trial that kept the crossings' hold checks in shift with `clk_adc` and
   `pclk` 1.0 ns after `scan_clk` broke the timing of `scan_en` and the resets (run r24's record).
-- The `clk_adc` item's check (timing at 2.02 ns) was run on r25 and r30 only; release 1.1's
+- The `clk_adc` item's check (timing at 2.02 ns) was run on r25, r30 and r31 only; release 1.1's
   database no longer exists, so that it fails there was not shown.
 - Release 1.2's release run (`--release`, which plants the `[[fault]]` entries of the own checks
   and compares the record) was started on commit 4e221f8 in a clone outside the workspace and was
   ended by a stop in its fault and record steps, having passed every check up to goals; its
   verdict is not on record.
-- Release 1.3's release run (`signoff run signoff/icefall_sync.toml -D build=build/flow --release
-  --out build/signoff/icefall_sync_release -j 12`, in the workspace) was started on commit
-  c702ee2's tree after the record run; its verdict is not yet on record. Release 1.3's sign-off is
-  the whole record run.
+
 - The integration notes' sections 2 to 10 keep the figures of release 1.0's runs (r20, r22); release
   1.2's figures are in section 13 and release 1.3's in section 14. The pins, supply stripes and SRAM
   places of r30 equal r22's (scripts/layout_facts.tcl on r30's global-route database); they were
