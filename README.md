@@ -395,9 +395,8 @@ Closed by the release 1.3 work (run r31):
 - flow/eco1/, eco/ and signoff/icefall_sync_eco1.toml, release 1.1's ECO scripts and patches, stay
   in the tree outside the build and CI and run at commit c0f005d; r31 needed no ECO of its own
   beyond the flow's ECO stage.
-- CI: before the stop, the RTL half's sign-off checks (`--only lock,design,bench,mutants,coverage`,
-  all passed, survivors 24 and 26) and the layout half's targets on r31's stitched database (exit
-  0) were run in the workspace; `.ci/run` on a clean clone was not run this time.
+- CI: `.ci/run` on a clean clone of commit 02d8807 with an empty HOME passed (8 min 42 s); the
+  commit after it changes the README and the run record.
 
 Open:
 
