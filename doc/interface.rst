@@ -217,12 +217,14 @@ No port accepts a transfer while the logic behind it is in reset.
    ``presetn``   Takes effect on the third rising ``pclk`` edge after it falls, and an access that
                  completes by that edge has happened once. From then on ``pslverr`` is low and
                  ``pready`` low in an access phase, so no transfer completes. ``pready`` on an idle
-                 bus is free. An access held through the reset completes after release, within 6
-                 extra wait states, with ``pslverr`` if its setup phase came before the reset took
-                 effect (it has then happened once or not at all), and otherwise normally,
-                 performed then, once. An access cut by the reset and not held has happened once
-                 or not at all. An access started in the first ``pclk`` cycle after release
-                 completes normally, with up to 6 extra wait states. The core and the stream run on.
+                 bus is free. An access held through the reset completes after release, no later
+                 than an access started in the first ``pclk`` cycle after it (7 extra wait states
+                 counted from the release), with ``pslverr`` if its setup phase came before the
+                 reset took effect (it has then happened once or not at all), and otherwise
+                 normally, performed then, once. An access cut by the reset and not held has
+                 happened once or not at all. An access started in the first ``pclk`` cycle after
+                 release completes normally, with up to 6 extra wait states. The core and the stream
+                 run on.
    ============= ===================================================================================
 
 7. Test Mode

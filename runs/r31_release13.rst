@@ -1,6 +1,6 @@
-=========================================================
+==========================================================
 r31: release 1.3, the presetn repair laid out from the RTL
-=========================================================
+==========================================================
 
 Run r31 lays out release 1.3 from the RTL of commit c42050f with release 1.2's flow (commit
 dda113d's flow files, unchanged) and the freeze outline of commit b849a1c. It is the run that the
@@ -159,6 +159,32 @@ The clock report is within its targets on every line:
    CLOCK acquire clk_core fast leaves 18713  mean 217.7  max 251.0 (target 420)  skew  43.6 (target 80)  ok
    CLOCK acquire clk_adc  slow leaves  1067  mean  98.1  max 111.2 (target 350)  skew  35.7 (target 80)  ok
    CLOCK acquire pclk     slow leaves    81  mean  55.7  max  64.0 (target 350)  skew  23.7 (target 80)  ok
+
+Wait states of a held access
+============================
+
+The interface's ``presetn`` row first gave a held access's completion after release as "within 6
+extra wait states". The ``reset_apb`` log of r31's record run (bench, on commit 80e47fb) counts
+the wait states of each held write from the second rising ``pclk`` edge after release, the first
+standing for a setup phase, so that they compare with an access started at release (3 wait
+states without reset):
+
+::
+
+   presetn -24 ns from the setup phase: B aborted, pslverr 0, 9 wait states after release
+   presetn -19 ns from the setup phase: B aborted, pslverr 0, 9 wait states after release
+   presetn -14 ns from the setup phase: A aborted, pslverr 1, 4 wait states after release
+
+A write whose setup phase came after the reset took effect completes on the eleventh rising edge
+after release, the edge on which an access started in the first cycle after release completes with
+its 6 extra wait states: 10 wait states counted from the release, 7 more than without reset. A
+write that completes with ``pslverr`` does so on the sixth edge. The APB side leaves reset on the
+fourth rising edge after release (two synchronizer and two settle stages), and its acknowledge
+synchronizer, which resets high, takes two more cycles before the request is raised. The design
+meets the requirements (nothing lost or doubled, and they give no APB latency), so the row changed,
+not the RTL: a held access completes no later than an access started in the first ``pclk`` cycle
+after release (7 extra wait states counted from the release). No run was made for this change; the
+figures above are r31's record run's.
 
 What stays open
 ===============

@@ -385,6 +385,12 @@ Closed by the release 1.3 work (run r31):
   its 13 points on release 1.2's `reg_cdc` and passes on the repaired RTL (table under Release
   1.3). The interface's `presetn` row and the integration notes' resets table say when the reset
   takes effect, that `pready` on an idle bus is free, and what a held access returns after release.
+- The wait states of an access held through `presetn`: the interface's `presetn` row now says it
+  completes after release no later than an access started in the first `pclk` cycle after it (7
+  extra wait states counted from the release). r31's record run's `reset_apb` log shows it: a held
+  write whose setup phase came after the reset took effect completes on the eleventh rising edge
+  after release, 10 wait states against 3 without reset (runs/r31_release13.rst, Wait states of a
+  held access). A documents change only: no RTL, test or layout run was made for it.
 - The layout: run r31's whole sign-off run ended `SIGNOFF PASS icefall_sync: 29 passed; not applicable: frozen, antenna, levels, faults, record` in all three modes at SS, TT and FF,
   with gate-level simulation of the synthesized and the final netlist (the rate switch among its
   runs) and the equivalence check on r31's netlists (Targets). The project's own checks on r31's
@@ -396,7 +402,7 @@ Closed by the release 1.3 work (run r31):
   in the tree outside the build and CI and run at commit c0f005d; r31 needed no ECO of its own
   beyond the flow's ECO stage.
 - CI: `.ci/run` on a clean clone of commit 02d8807 with an empty HOME passed (8 min 42 s); the
-  commit after it changes the README and the run record.
+  commits after it change the README, the run record and the interface document only.
 
 Open:
 
